@@ -90,6 +90,12 @@ tile-early: | $(BUILD)
 $(BUILD):
 	mkdir -p $@
 
+# Release run: both levels from a clean checkout to GDS, sign-off at both
+# levels and the own checks. Phony, since signoff/ is also a folder.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 -include flow/bc7e/bc7e.mk
 
 -include scripts/checks.mk

@@ -31,14 +31,54 @@ top-cts: top-place
 	$(TOP_FLOW) cts
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
 
-# Routed top and the files that sign-off and the hand-off read
-top-final: top-cts
+# Routed top, before its ECO
+top-route: top-cts
 	$(TOP_FLOW) finish
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_BUILD)/final.sdc
+	for ext in odb gds v spef sdc; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_BUILD)/routed.$$ext || exit 1; done
+
+# ECO on the routed top (flow/bc7e/eco_repair.tcl, eco_route.tcl): long
+# clock leaves split, slew, setup and hold in func and hold in each test mode at each corner, one
+# session each on the routed parasitics, then the grid at the keep-out and
+# the changed nets rerouted. Its final files are what sign-off and the
+# hand-off read.
+TOP_ECO := $(TOP_BUILD)/eco
+TOP_ECO_RESULTS := $(TOP_ECO)/orfs/results/asap7/bc7e/base
+# Slew repair in func shortens scan hops that the test modes then miss hold
+# on, so the test modes' sessions run after each functional one.
+TOP_ECO_TEST_STEPS := shift:slow shift:typical shift:fast capture:slow capture:typical capture:fast
+TOP_ECO_STEPS := clock:typical func:slow+fast $(TOP_ECO_TEST_STEPS) func:typical func:slow+fast $(TOP_ECO_TEST_STEPS)
+TOP_ECO_FLOW := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bc7e/config.mk \
+  WORK_HOME=$(TOP_ECO)/orfs NUM_CORES=$(TOP_CORES) TILE_VIEW_DIR=$(TILE_VIEW_DIR) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*"
+
+.PHONY: top-route top-eco
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS)
+	# The delay buffers in the stations carry the station's prefix twice, which
+	# the repair sessions drop from the names and so from the SPEF.
+	sed -E 's#(u_station_[0-3])/\1/#\1/#g' $(TOP_BUILD)/routed.spef > $(TOP_ECO)/routed.spef
+	previous=$(TOP_BUILD)/routed.odb; index=0; \
+	for step in $(TOP_ECO_STEPS); do \
+	  mode=$${step%%:*}; corners=$$(echo $${step#*:} | tr + ' '); index=$$((index + 1)); \
+	  out=$(TOP_ECO)/$${index}_$${mode}_$$(echo $${step#*:} | tr + _).odb; \
+	  $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bc7e/eco_repair.tcl RUN_LOG_NAME_STEM=eco_$$index \
+	    ECO_MODE=$$mode ECO_CORNERS="$$corners" ECO_IN=$$previous ECO_OUT=$$out \
+	    ECO_SPEF=$(TOP_ECO)/routed.spef ECO_REPORT=$(TOP_ECO)/$${index}_$$mode.rpt \
+	    > /dev/null || exit 1; \
+	  previous=$$out; \
+	done; \
+	cp $$previous $(TOP_ECO)/repaired.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bc7e/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_IN=$(TOP_ECO)/repaired.odb ECO_ROUTED=$(TOP_BUILD)/routed.odb \
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_DRC=$(TOP_ECO)/eco_drc.rpt > /dev/null
+	cp $(TOP_BUILD)/routed.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_BUILD)/routed.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_FLOW) do-6_report do-gds
+	for ext in odb gds v spef sdc; do cp $(TOP_ECO_RESULTS)/6_final.$$ext $(TOP_BUILD)/final.$$ext || exit 1; done
+
+# Routed top and the files that sign-off and the hand-off read
+top-final: top-route
+	$(MAKE) --no-print-directory top-eco
 
 top-early: top-place
 	signoff run signoff/bc7e.toml --early $(TOP_BUILD)/placed.odb

@@ -55,7 +55,12 @@ export TILE_FLOW_SDC = $(PROJECT_ROOT)/constraints/bc7e_tile/func.sdc
 # Every shift path between neighbours on one clock leaf has about 10 ps of hold
 # slack, so a larger margin would put a buffer on each of them.
 export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 5
+# Run T4 missed setup by 8.0 ps and slew by 41 ps (0.361 ns on a 72-load
+# buffer) after detailed routing, against what the global route's parasitics
+# showed, so repair after the global route keeps 15 ps and 20% of the slew
+# limit in hand.
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
 
 # reports
 export SKIP_REPORT_METRICS = 1

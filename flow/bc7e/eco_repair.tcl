@@ -1,0 +1,218 @@
+# Routed top ECO, one mode a session: repair on the extracted parasitics
+#
+# The sign-off constraints of one mode (bc7e.sdc and the mode's file) are read
+# on the routed top with its SPEF. A test mode's session loads one corner,
+# since its shift phases are generated clocks and a session with two corners
+# times them with one corner's latency against the other's data; it repairs
+# hold at that corner. The functional session with the slow and fast corners
+# repairs slew, capacitance and setup at the slow corner and hold at both,
+# and runs last. Sign-off times hold at SS, TT and FF, so every corner has a
+# session.
+#
+# Nets that an earlier session changed keep the SPEF's parasitics where the
+# SPEF still names them, and new nets have none; the route step reroutes them
+# and the sign-off run extracts them again, so this is an estimate for the
+# repair only.
+#
+# ECO_IN, ECO_OUT: databases; ECO_SPEF: the routed top's parasitics;
+# ECO_MODE: func, shift or capture; ECO_CORNERS: slow, typical or fast, one
+# for a test mode; ECO_REPORT: the slack report to write.
+
+set mode $::env(ECO_MODE)
+set corners $::env(ECO_CORNERS)
+# ECO_MODE clock: the functional constraints, and clock leaves split instead
+# of repairs.
+set action repair
+if {$mode eq "clock"} {
+  set mode func
+  set action clock
+}
+if {$mode ne "func" && [llength $corners] != 1} {
+  utl::error FLW 953 "A test mode's session takes one corner, not $corners."
+}
+
+define_corners {*}$corners
+# The flow's configuration names the slow and fast libraries; the typical
+# ones are the kit's with the tile's typical view and the SRAM.
+set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) \
+  $::env(TILE_VIEW_DIR)/bc7e_tile_typical.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib]
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_IN)
+
+# Names with the station's prefix twice
+# The clock tree step's delay buffers inside a station took the station's
+# path into their own names, and the timer finds no SPEF entry for such a
+# net. They lose the second prefix here, and ECO_SPEF comes with the same
+# names (see the Makefile), so that the clock's delay wires are timed.
+set renamed 0
+foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
+  if {[regexp {^(u_station_[0-3])/(u_station_[0-3])/(.*)$} [$object getName] -> first second rest] && $first eq $second} {
+    $object rename $first/$rest
+    incr renamed
+  }
+}
+utl::info FLW 952 "$renamed nets and cells renamed."
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# Port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(BC7E_CONSTRAINTS)/bc7e.sdc
+read_sdc $::env(BC7E_CONSTRAINTS)/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# scan_en at the clock gates
+# With scan_en held at 1, this session's timer takes the clock gates' CLK to
+# GCLK arc as constant and clocks none of the registers behind them, which
+# the sign-off timer does. So the test modes hold scan_en at every pin that
+# its buffer tree reaches except the clock gates' SE pins, which leaves the
+# same constant everywhere else.
+proc scan_en_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend pins {*}[scan_en_pins [[$inst findITerm Y] getNet]]
+    } elseif {![string match ICG* $master]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+if {$mode ne "func"} {
+  set scan_en [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set pins [scan_en_pins $scan_en]
+  unset_case_analysis [get_ports scan_en]
+  set d_pins {}
+  foreach pin $pins {
+    set_case_analysis 1 [get_pins $pin]
+    # This timer also checks hold at a scan flop's D pin while SE selects SI,
+    # which the sign-off timer does not, and the mux passes no D path then.
+    if {$mode eq "shift" && [string match */SE $pin]} {
+      set d_pin [get_pins -quiet [string range $pin 0 end-2]D]
+      if {[llength $d_pin]} { lappend d_pins $d_pin }
+    }
+  }
+  if {[llength $d_pins]} {
+    set_false_path -hold -to $d_pins
+  }
+  utl::info FLW 951 "scan_en held at [llength $pins] pins, clock gates left free, [llength $d_pins] D pins without hold in this session."
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Each session also knows the layers' RC, for the wires of the cells it adds.
+source $::env(LAYER_PARASITICS_FILE)
+
+proc slack_line {label corners} {
+  set line "$label:"
+  foreach corner $corners {
+    append line [format " %s setup %.1f ps, hold %.1f ps;" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  utl::info FLW 950 [string trimright $line ";"]
+}
+
+# Fillers leave no room for new cells; the route step places them again.
+remove_fillers
+slack_line "$mode before" $corners
+# Clock leaves
+# Some leaf buffers of the top's trees drive registers 100 to 200 um apart
+# along the spine, and their far registers see clock slews over the 60 ps
+# limit at the typical corner (36 pins in run P7) and arrive late. For each
+# such leaf a second buffer of the same cell, fed from the same net, stands
+# at the centre of the far registers and takes them and every other register
+# of the leaf nearer to it than to the first buffer.
+proc split_leaves {limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set slow_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    dict lappend slow_pins [$net getName] $iterm
+  }
+  set split 0
+  set moved 0
+  dict for {name iterms} $slow_pins {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 955 "$name: [llength $iterms] slow clock pins, but its driver is no tree buffer; left as it is."
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {round($sx / [llength $iterms])}]
+    set cy [expr {round($sy / [llength $iterms])}]
+    lassign [[$driver findITerm Y] getAvgXY] found dx dy
+    set master [$driver getMaster]
+    set buffer [odb::dbInst_create $block $master [$driver getName]_split]
+    $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_split]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+        $iterm disconnect
+        $iterm connect $output
+        incr count
+      }
+    }
+    incr split
+    incr moved $count
+    utl::info FLW 956 [format "%s: %d slow clock pins, %d registers to %s at (%.1f, %.1f)." $name \
+      [llength $iterms] $count [$buffer getName] [expr {$cx / double($micron)}] [expr {$cy / double($micron)}]]
+  }
+  global_connect
+  utl::info FLW 957 "$split clock leaves split, $moved registers moved."
+}
+
+if {$action eq "clock"} {
+  # 50 ps at the typical corner leaves room under the 60 ps limit.
+  split_leaves 50
+  detailed_placement
+  check_placement -verbose
+  slack_line "clock leaves split" $corners
+  report_checks -path_delay max -group_path_count 5 -format end > $::env(ECO_REPORT)
+  write_db $::env(ECO_OUT)
+  exit
+}
+
+# Slew and setup where the slow corner is loaded, hold in every session. The
+# margins cover the typical corner, which sign-off also times.
+if {"slow" in $corners && [llength $corners] > 1} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+}
+repair_timing -hold -hold_margin 5 -setup_margin 5 -skip_pin_swap -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+slack_line "$mode after" $corners
+
+report_checks -path_delay max -group_path_count 5 -format end > $::env(ECO_REPORT)
+report_checks -path_delay min -group_path_count 5 -format end >> $::env(ECO_REPORT)
+write_db $::env(ECO_OUT)

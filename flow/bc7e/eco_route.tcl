@@ -1,0 +1,166 @@
+# Routed top ECO, route step: the grid at the keep-out, the nets that the
+# repair sessions changed, detailed routing and fill
+#
+# ECO_IN: the repaired database; ECO_ROUTED: the routed top before the ECO;
+# ECO_OUT: the database to write; ECO_DRC: the router's report.
+
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Grid at the keep-out's edges
+# Where an M7 strap ends 30 nm into an M8 strap at the keep-out's edge, the
+# grid put a V7 array whose cuts stand 2 nm outside the M8 strap (negative
+# enclosure in the via's parameters), and the deck flags V7.AUX.1. Such
+# vias go; each strap keeps its other crossings.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![$via hasParams]} continue
+      set params [$via getViaParams]
+      if {[$params getXTopEnclosure] < 0 || [$params getYTopEnclosure] < 0
+          || [$params getXBottomEnclosure] < 0 || [$params getYBottomEnclosure] < 0} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+utl::info FLW 960 "$removed grid vias with a cut outside a strap removed."
+
+# Nets that changed
+# A net keeps its wiring unless it is destroyed, so every net whose pins,
+# their cells or their places differ from the routed top loses it, as do the
+# nets of every cell within 1 um of a new, moved or resized cell, whose old
+# wires can leave a neighbour's pin without an access point (DRT-1231).
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $::env(ECO_ROUTED)
+set routed [[$routed_db getChip] getBlock]
+
+proc net_pins {net} {
+  set entries {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[[$inst getMaster] getName]"
+  }
+  return [lsort $entries]
+}
+
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set old [$routed findNet [$net getName]]
+  if {$old eq "NULL" || [net_pins $old] ne [net_pins $net]} {
+    lappend changed $net
+  }
+}
+
+set micron [$block getDbUnitsPerMicron]
+set bin [expr {2 * $micron}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend bins "$x,[expr {[$box yMin] / $bin}]" $inst
+  }
+}
+set moved {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" && ![string match CORE* [[$inst getMaster] getType]]} continue
+  set old [$routed findInst [$inst getName]]
+  if {$old eq "NULL" || [$old getLocation] ne [$inst getLocation]
+      || [[$old getMaster] getName] ne [[$inst getMaster] getName]} {
+    lappend moved $inst
+  }
+}
+utl::info FLW 961 "[llength $moved] cells are new, moved or resized; [llength $changed] nets changed."
+set neighbours {}
+foreach inst $moved {
+  set box [$inst getBBox]
+  for {set x [expr {([$box xMin] - $micron) / $bin}]} {$x <= ([$box xMax] + $micron) / $bin} {incr x} {
+    for {set y [expr {([$box yMin] - $micron) / $bin}]} {$y <= ([$box yMax] + $micron) / $bin} {incr y} {
+      if {[dict exists $bins "$x,$y"]} {
+        lappend neighbours {*}[dict get $bins "$x,$y"]
+      }
+    }
+  }
+}
+foreach inst [lsort -unique $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend changed $net
+    }
+  }
+}
+
+# Incremental global route
+# The router learns of a net through its pins, so each changed net has one
+# pin taken off and put back after the incremental route begins.
+global_route -start_incremental
+set rerouted 0
+foreach net [lsort -unique $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms]} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr rerouted
+}
+utl::info FLW 962 "$rerouted nets lose their wiring for the reroute."
+global_route -end_incremental
+
+# Detailed route
+# An old wire can still end on an access point that the new pin access no
+# longer offers, and the router then stops with DRT-1231 on a pin of a net
+# that kept its wiring. Such nets lose their wiring too and the route runs
+# again, at most three times. The pins come from the log.
+set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+set attempt 0
+set log_start [file size $log_file]
+while {[catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1} message]} {
+  incr attempt
+  set stream [open $log_file]
+  seek $stream $log_start
+  set text [read $stream]
+  close $stream
+  set log_start [file size $log_file]
+  set cleared 0
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set name [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    utl::info FLW 964 "[[$iterm getNet] getName] loses its wiring for the access of $pin."
+    incr cleared
+  }
+  if {$attempt > 3 || $cleared == 0} {
+    utl::error FLW 965 "Detailed route failed ($message) with no further net to clear."
+  }
+}
+
+# Antennas on the rerouted nets, repaired as the flow's route stage does
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
+}
+check_antennas
+if {![design_is_routed]} {
+  utl::error FLW 966 "Nets are left unrouted after the ECO route."
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(ECO_OUT)
