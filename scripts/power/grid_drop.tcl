@@ -178,10 +178,15 @@ if {[llength $tiles]} {
   }
   close $vsrc
 
-  # A 50 um checkerboard puts every point within about 50 um of a bump of
-  # each net, 71 um beside the missing one, so a gap wider than 75 um means
-  # the list does not fit this die.
-  set reach 75.0
+  # A 50 um checkerboard puts every point inside the array within 71 um of a
+  # bump of each net. At a die corner whose own site carries the other net,
+  # the nearest site of this net is one pitch along an edge and half a pitch
+  # in, hypot(75, 25) = 79 um away when the sites stand 25 um from the edges
+  # (81.5 um for VSS at the 366.2 um die's south-east corner, whose rows
+  # stand 27.1 um in). A gap wider than that and 5 um more means the list
+  # does not fit this die; a list for a die one bump row smaller leaves
+  # 100 um or more.
+  set reach [expr {hypot(75.0, 25.0) + 5.0}]
   for {set x 0.0} {$x <= [$die dx] / double($dbu)} {set x [expr {$x + 10.0}]} {
     for {set y 0.0} {$y <= [$die dy] / double($dbu)} {set y [expr {$y + 10.0}]} {
       set nearest 1e9
