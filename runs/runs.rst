@@ -107,6 +107,17 @@ Overflow and DRC count stay empty until a level is routed.
      -
      -
      -
+   * - T5
+     - ``bc7e_tile``, rerouted from the tree with the fixed chain reorder, 15 ps and 20% slew kept in hand after the global route
+     - 2ecf732
+     - GDS, sign-off
+     - +6.4
+     - 0
+     - -1.7
+     - 0
+     - 0
+     - 85,585 logic
+     - 14,006
    * - P4
      - ``bc7e``, routed tile's views
      - 538743c
@@ -152,7 +163,7 @@ Overflow and DRC count stay empty until a level is routed.
      - 25,072 and 4,198 taps
      - 3,843
 
-Runs T4 to P7: eight threads. T4's and P7's slack, hold and DRC figures are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
+Runs T4 to P7: eight threads. T4's, T5's and P7's slack, hold and DRC figures are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
 Top trials before P4 ran on the tile with its tree but unrouted, and are in top_clock_tree.rst.
 
-Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off and the ECO), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P7).
+Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO and T5), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P7).

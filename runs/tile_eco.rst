@@ -49,3 +49,34 @@ The tile's whole reroute from the fixed reorder (about two hours of detailed rou
 
 So the tile's sign-off figures in the README are T4's, before the ECO, and the ECO's are still to come.
 Each ECO run costs about 45 minutes, nearly all of it in the first pass of detailed routing over the whole tile, whatever the number of nets to route.
+
+Run T5: the tile rerouted
+-------------------------
+
+Run T5 (the flow at commit 2ecf732, the tile's synthesis unchanged: a fresh synthesis of the current RTL gives the same netlist as T4's, comments aside) starts again from T4's placement, with the chain reorder that moves only the port's own buffer, and keeps 15 ps of setup (``SETUP_SLACK_MARGIN``) and 20% of the slew limit (``SLEW_MARGIN``) in hand when it repairs on the global route's parasitics, since T4 missed both after detailed routing.
+The tree step's repair ended at +15.0 ps, the global route's at +15.1 ps after 40 slew buffers and 150 hold buffers.
+Detailed routing took 2 h 20 min at eight threads with 30.1 GB at its peak and left no violation (28,421, 3,712, 2,326 ... 6, 0 over its iterations, as T4).
+
+Sign-off on it (``signoff run signoff/bc7e_tile.toml -D tile_final=build/bc7e_tile/results --record -j 4``, 59 minutes, beside the top's ECO):
+
+.. code-block:: text
+
+   PASS  equiv        14635 of 14635 registers' next states proved equal to the synthesised netlist
+   PASS  gatesim      all ten benches on the synthesised and the final netlist, from four starts each
+   PASS  power        38.12 mW, workload, func, TT; 100% of 337,410 pins annotated
+   PASS  ir           VDD 0.188% (1.32 mV), VSS 0.141% (0.99 mV), at most 0.3%
+   PASS  electrical   slew worst 0.3185 ns at SS (at most 0.32), no pin over
+   PASS  clocks       port registers within 49.4 ps of the mean at SS, clock slew 24.7 ps
+   PASS  drc, lvs, routing, grid, parasitics, corners, bench, coverage, mutants and the rest
+   OPEN  slack        setup +6.4 ps at SS; hold -1.74 ps at FF on 3 of 29,291 endpoints in every mode
+   OPEN  size         85,585 logic cells against 78,000
+   OPEN  rtl          2,756 of 13,682 registers do not match the RTL
+
+The run's verdict was FAIL because the pending rows for equiv, gatesim, power, ir and electrical no longer had anything to hold; they are gone.
+So the chain reorder fault (review row D5) is gone from the tile, and the ECO stage is not needed for it.
+
+The rtl check's own list (``points.txt``) shows what its 2,756 registers are: 1,952 RTL registers (``u_classifier.moments.sums`` among them) find no register of their name in the netlist, where synthesis gave 2,441 registers generated names (``_158199_`` and on), and 804 registers that read them differ; 392 more are undecided.
+Since the final netlist is proved equal to its synthesis, the difference lies between the RTL and synthesis's register names, and T4's figure (2,800) had the same cause, not the moved buffers that this record first blamed.
+It stays open; keeping register names through synthesis is the next step for it.
+
+The three hold misses (-1.74 ps, ``u_refit.line_texel[27][18]`` to ``u_refit.extremes_texel[18]`` and two others) are left for the tile's ECO stage, which was not run on T5: a reroute costs about an hour at 30 GB, which could not share the machine with the top's ECO route and sign-off in this session.

@@ -182,13 +182,34 @@ proc split_leaves {limit} {
         incr count
       }
     }
+    # Where every register goes, the leaf buffer itself moves instead, since
+    # a buffer with no load left would have nothing to route to.
+    set left 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { incr left }
+    }
+    if {$left == 0} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $driver setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+      $driver setPlacementStatus PLACED
+      incr moved $count
+      utl::info FLW 958 [format "%s: all %d registers slow or nearer the far centre, so %s moves to (%.1f, %.1f)." \
+        $name $count [$driver getName] [expr {$cx / double($micron)}] [expr {$cy / double($micron)}]]
+      continue
+    }
     incr split
     incr moved $count
     utl::info FLW 956 [format "%s: %d slow clock pins, %d registers to %s at (%.1f, %.1f)." $name \
       [llength $iterms] $count [$buffer getName] [expr {$cx / double($micron)}] [expr {$cy / double($micron)}]]
   }
   global_connect
-  utl::info FLW 957 "$split clock leaves split, $moved registers moved."
+  utl::info FLW 957 "$split clock leaves split, $moved registers on a new or moved leaf buffer."
 }
 
 if {$action eq "clock"} {
