@@ -110,3 +110,22 @@ Its DRC check, which took 6,912 s of the run on 526 of the die's 2,627 windows, 
 
 The markers lie on the keep-out's north edge (y = 198.1 um), where the M7 straps end under an M8 strap pair whose M7 to M8 via arrays still reach the edge; the grid there needs its connection cut back, which is not done yet.
 The run ended ``SIGNOFF FAIL`` with 14 checks passing, and its stale pending rows (the checks that now pass) are removed.
+
+Top ECO on P7 (first run)
+-------------------------
+
+The ECO stage (``make top-eco``; flow/bc7e/eco_repair.tcl and eco_route.tcl, commit 2ecf732 and later) works on the routed P7 database with the T5 tile's views.
+Its repair sessions read sign-off's constraints, one mode a session, and P7's SPEF; a test mode's session loads one corner, since its shift phases are generated clocks.
+Two things had to be found before the sessions agreed with sign-off's figures:
+
+- the clock tree step's delay buffers in the stations carry the station's prefix twice in their names (``u_station_3/u_station_3/u_return_gate...``), and the timer found none of their 16 nets in the SPEF, so a gated branch came early and capture showed 584 false hold misses; the sessions drop the second prefix from those names and from the SPEF;
+- with ``scan_en`` held at 1 at the port, this timer takes the clock gates' CLK to GCLK arc as constant and clocks no register behind a gate, so the test modes hold ``scan_en`` at its 3,985 loads other than the gates' SE pins, and the shift session leaves out hold at a D pin whose SE selects SI, which sign-off does not time either.
+
+After that the first sessions gave sign-off's own figures (output hold -46.3 ps at SS and -40.3 ps at FF in shift, -7.5 ps at FF inside, func setup -136.5 ps, func hold -18.8 ps).
+The clock step splits 14 long leaves and moves two leaf buffers, 72 registers in all; the func session buffers 340 slew misses and fixes setup; the test-mode sessions run after each func session, since slew buffers shorten scan hops.
+Every session ended with setup at least +10.0 ps at SS and hold at least +5.0 ps at each corner, on the SPEF's parasitics for unchanged nets and none for new ones, so these are the repair's estimates, not results.
+
+The route step removed 22 grid vias whose V7 cuts stood 2 nm outside the M8 strap at the keep-out's edges (the grid's M7 straps end 30 nm into an M8 strap there; flow/bc7e/pdn.tcl still draws them, and the step removes them), found 1,757 new, moved or resized cells and took the wiring off 14,020 nets.
+Its first try stopped with DRT-0222 on two leaf buffers left with no load by the clock step, which now moves such a buffer instead.
+The second try routed in 2 h 12 min at eight threads (15.4 GB at its peak) to no violation, and antenna checking found none, but the flow's ``design_is_routed`` then reported unrouted nets and the step stopped before it wrote the database.
+The step now lists every net of two pins or more without wiring and writes the database before it stops, so the next run will name the nets; until then the top's sign-off figures stay P7's.

@@ -156,8 +156,19 @@ if {[repair_antennas]} {
   detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
 }
 check_antennas
-if {![design_is_routed]} {
-  utl::error FLW 966 "Nets are left unrouted after the ECO route."
+
+# Every net with two pins or more has wiring. The database is written first
+# either way, so that a miss can be read in it.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  write_db $::env(ECO_OUT).unrouted.odb
+  utl::error FLW 966 "[llength $unrouted] nets are left without wiring after the ECO route: [lrange $unrouted 0 9]"
 }
 
 filler_placement $::env(FILL_CELLS)

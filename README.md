@@ -6,41 +6,42 @@ Eight identical tiles (`bc7e_tile`) each finish a block every 16 cycles, so at t
 The top (`bc7e`) holds the block distributor, the pattern SRAM with its rotation sequencer, mask broadcast and BIST, the output collector, the clock and reset unit with the four staggered scan shift phases, and the scan pipeline.
 The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 
-![Tile routed (run T4): 163.7 x 143.1 um, pins on the south edge facing the spine](runs/bc7e_tile_routed.png)
+![Tile routed (run T5): 163.7 x 143.1 um, pins on the south edge facing the spine](runs/bc7e_tile_routed.png)
 
 ![Top routed (run P7): 704.9 x 366.2 um, the tile placed eight times, the SRAM and keep-out on the spine](runs/bc7e_routed.png)
 
 **Status: not signed off.**
 Both levels are routed to GDS and each has had a whole sign-off run.
-The tile (run T4) still carries one netlist fault of our chain reorder (review row D5), which its ECO stage did not manage to repair (runs/tile_eco.rst), so the top was signed off with T4's layout and views.
+The tile (run T5), rerouted with the fixed chain reorder, passes equivalence, the gate-level benches, power, IR, slew, clocks, DRC and LVS, and misses hold by 1.7 ps on three endpoints, its cell ceiling, and the rtl check, whose misses come from synthesis's register names (runs/tile_eco.rst).
 The top (run P7) routes with no violation on a 70 um spine, and its sign-off run passes the layout, extraction, power, IR, equivalence and function checks, and misses setup, hold, slew, clock and one DRC rule (V7.AUX.1 at the keep-out's edge) by the figures below.
 The RTL was frozen at commit 5891ba1 and changed twice since, for reasons from the runs (below).
-The tile's figures come from run T4 (commit e93953e) and its sign-off run, the top's from run P7 (commit c3825e6) and its sign-off run, and the bench figures from commit 64808fb.
+The tile's figures come from run T5 (commit 2ecf732) and its sign-off run, the top's from run P7 (commit c3825e6) and its sign-off run, and the bench figures from commit 64808fb.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 8.0 Gtexel/s | 8.0 Gtexel/s | top bench, workload run |
-| Tile setup at SS, routed | WNS at least 0 | -8.0 ps, one endpoint | T4 sign-off |
-| Tile hold at FF, routed | at least 0 | -1.2 ps, one endpoint | T4 sign-off |
-| Tile slew | at most 0.32 ns | 0.361 ns on 31 pins | T4 sign-off |
-| Tile DRC and LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | T4 sign-off |
-| Tile equivalence and gate-level benches | pass | fail: 42 registers wrong after the chain reorder (review row D5) | T4 sign-off, runs/tile_eco.rst |
-| Tile clock | port registers within 5% or 30 ps of the mean, slew at most 60 ps | latency 355 ps at SS, skew 93 ps, port registers within 49.7 ps, slew 24.6 ps | T4 sign-off |
+| Tile setup at SS, routed | WNS at least 0 | +6.4 ps | T5 sign-off |
+| Tile hold at FF, routed | at least 0 | -1.7 ps, 3 of 29,291 endpoints | T5 sign-off |
+| Tile slew | at most 0.32 ns | 0.3185 ns, no pin over | T5 sign-off |
+| Tile DRC and LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | T5 sign-off |
+| Tile equivalence and gate-level benches | pass | equivalence with synthesis and all benches pass; the rtl check misses 2,756 registers on synthesis's generated names | T5 sign-off, runs/tile_eco.rst |
+| Tile power and IR | IR share at most 0.3% | 38.1 mW (workload, TT), VDD 0.19%, VSS 0.14% | T5 sign-off |
+| Tile clock | port registers within 5% or 30 ps of the mean, slew at most 60 ps | latency 355 ps at SS, port registers within 49.4 ps, slew 24.7 ps | T5 sign-off |
 | Top setup at SS | WNS at least 0 | -136.5 ps, 58 endpoints, all from scan_in pins bounded at 1 ns in func | P7 sign-off |
 | Top hold at FF | at least 0 | -18.8 ps, 129 endpoints (func); outputs in shift -46.3 ps | P7 sign-off |
 | Top slew | at most 0.32 ns | 0.672 ns on 305 pins at SS | P7 sign-off |
 | Top clock | port registers within 50 ps, slew at most 60 ps | port skew 62.3 ps at 4 of 648, slew 151.7 ps at TT on 36 pins | P7 sign-off |
 | Top routing, LVS, grid, IR | no overflow, clean | 0 overflow, 0 router violations; lvs, routing, grid, power and ir pass | P7 sign-off |
 | Top DRC | no class of error beyond a stock block's | 154 markers of V7.AUX.1 at the keep-out's north edge | P7 sign-off |
-| Tile cells | planned 26,000 | 85,585 logic cells routed, 97,709 placed | T4 |
+| Tile cells | planned 26,000 | 85,585 logic cells routed | T5 sign-off |
 | Top's own cells | planned 14,000 | 25,072 routed with the tree and 3,455 hold buffers | P7 |
 | Tile size and utilization | nearly square, 58% at start | 163.7 x 143.1 um (1.15:1), 57.9% at start | T4 |
 | Die | about 2:1, channels at most 12 um | 704.9 x 366.2 um (1.92:1) with a 70 um spine, channels 9.97 to 10.03 um, 5 um at the north and south edges | P7, floorplan targets |
 | Static IR, top share | at most 2.1% at the workload's load | 0.85% (5.9 mV), power 21.5 mW with the tiles' and SRAM's views | P7 sign-off |
-| Static IR, tile share | at most 0.3% | not measured (the tile's power check needs a correct netlist) | |
-| Shift and functional IR, both levels at 1.25 times | at most 3% per rail | not judged: shift stopped on the feed point list, functional needs the tile's power table | |
+| Static IR, tile share | at most 0.3% | 0.19% (VDD) | T5 sign-off |
+| Shift and functional IR, both levels at 1.25 times | at most 3% per rail | shift 1.45% VDD, 1.37% VSS (worst of four windows); functional 1.55% VDD, 1.40% VSS | P7 top (before its ECO) with T5, own IR checks; maps runs/ir_shift_VDD.png, runs/ir_func_VDD.png |
 | SLVT share | at most 25% of cells | tile 12.3%, top 0.0%, partition 11.9% | T4 and P7, vt_share |
 | Scan chains | at most 300 flops, within one level | 450 chains, longest 272, entry flops 1 (group 0) and 2 (groups 1 to 3), traced on the netlists | T4 and P7, scan-chain description |
 | Shift hold between stagger groups | met at SS and FF | hold into the tiles -10.6 ps at FF in shift (flat), shift-mode outputs -46.3 ps | P7 and T4, flat timing |
@@ -58,17 +59,16 @@ Closed:
 - top and tile testbenches, written from the interface document, all runs passing, coverage 100% at both levels and mutants within the bars;
 - constraints by mode for both levels, and the tile routed to GDS with its 54 scan chains stitched and reordered by clock leaf, its clock tree and no router violation;
 - the top routed to GDS (P7) with the tile eight times, its 18 own chains, its group clock trees balanced against the tiles' insertion, and no router violation; its sign-off passes lvs, routing, grid, parasitics, corners, power, ir, equiv, rtl, bench, mutants, coverage, crossings and the structure checks;
-- our own checks written and each seen to fail on a bad input; the scan-chain description, SLVT share, floorplan targets and the four-state reset simulation, the scan shift simulation and clock latency and skew pass on the P7 top with the T4 tile.
+- our own checks written and each seen to fail on a bad input; the scan-chain description, SLVT share, floorplan targets and the four-state reset simulation, the scan shift simulation and clock latency and skew pass on the P7 top with the T4 tile, and shift and functional IR across both levels pass on the P7 top with the T5 tile;
+- the tile T5: equivalence, gate-level benches, power, IR, slew, clocks, DRC and LVS pass.
 
 Open (each stands in `signoff/pending` with its figure):
-- the tile's netlist fault from the chain reorder (review row D5): the ECO stage did not finish in five runs, so the tile needs a clean reroute with the fixed reorder, and with it the tile's equivalence, gate-level, power, IR, slack and slew checks and the top's level check;
-- the tile is 3.4 times its planned cell count (runs/refit_lanes.rst);
-- the top's grid at the keep-out's north edge, where 154 V7 cuts break V7.AUX.1;
-- the top's timing after routing: setup on the scan_in bound in func, hold at FF and on m_axis outputs in the test modes, slew, clock slew and port skew, for which the flow has no repair stage after routing yet;
-- the top's gate-level stagger run fails from one random start, with the faulty T4 tile netlist inside;
-- flat timing fails on the routed top with the T4 tile (the same misses as sign-off's and hold into the tiles); the shift IR check stopped on the taller die's feed point list (no VSS point within 75 um of the south-east corner), and functional IR waits for the tile's power table;
+- the tile misses hold by 1.7 ps on three endpoints (its ECO stage was not run on T5), is 3.4 times its planned cell count (runs/refit_lanes.rst), and the rtl check misses 2,756 registers that synthesis gave generated names;
+- the top's sign-off figures are still run P7's, before its ECO: setup on the scan_in bound in func, hold at FF and on m_axis outputs in the test modes, slew, clock slew and port skew, and 154 V7 cuts breaking V7.AUX.1 at the keep-out's edges;
+- the top's ECO stage (`make top-eco`, runs/top_route.rst) repairs all of these in its sessions on P7's parasitics, and its route step reached no router violation and no antenna violation, but stopped at its last check for unrouted nets without writing the database; that check now names the nets and keeps the database, and the stage has to run again (about 2.5 hours);
+- the top's gate-level stagger run failed from one random start with the T4 tile netlist inside, and has not been run with T5's;
+- flat timing fails on the routed top P7 with the T4 tile (the same misses as sign-off's and hold into the tiles);
 - `make signoff` has not been run from a clean checkout.
-
 ## RTL freeze
 
 The RTL was frozen at commit 5891ba1, after the last changes that the clock tree runs called for (review rows D3 and D4 in `doc/design_review.rst`).
