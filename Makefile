@@ -3,6 +3,11 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 BUILD := build
 
+# Stage dates follow content. A new checkout takes back the dates that its
+# unchanged files had when build/ was made, so that only stages whose inputs
+# changed are redone.
+$(shell python3 scripts/restamp.py $(BUILD)/.stamps 1>&2)
+
 # tile
 TILE_BUILD := $(CURDIR)/$(BUILD)/bc7e_tile
 TILE_RESULTS := $(TILE_BUILD)/results
@@ -24,7 +29,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-detail-place tile-cts tile-route tile-final tile-eco tile-report tile-picture tile-check tile-early
+.PHONY: tile-synth tile-floorplan tile-place tile-detail-place tile-cts tile-route tile-final tile-eco tile-report tile-picture tile-check tile-early FORCE
 
 tile-synth: | $(BUILD)
 	$(TILE_FLOW) synth
@@ -44,8 +49,13 @@ tile-cts: | $(BUILD)
 tile-route: | $(BUILD)
 	$(TILE_FLOW) route
 
-tile-final: | $(BUILD)
+tile-final: $(TILE_RESULTS)/6_final.odb
+
+# The flow decides from its own files' dates whether anything is left to do.
+$(TILE_RESULTS)/6_final.odb: FORCE | $(BUILD)
 	$(TILE_FLOW) finish
+
+FORCE:
 
 # ECO on the routed tile, in a folder of its own; its final files are the
 # tile's sign-off files.
@@ -61,7 +71,10 @@ TILE_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-tile-eco: tile-final
+tile-eco: $(TILE_ECO)/results/6_final.odb
+
+$(TILE_ECO)/results/6_final.odb: $(TILE_RESULTS)/6_final.odb flow/bc7e_tile/eco.tcl flow/lib/scan.tcl \
+  constraints/bc7e_tile/func.sdc flow/bc7e_tile/config.mk
 	mkdir -p $(TILE_ECO)/results $(TILE_ECO)/logs $(TILE_ECO)/reports
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bc7e_tile/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_PLACED=$(TILE_RESULTS)/3_place.odb ECO_RESULTS=$(TILE_ECO)/results

@@ -2,39 +2,45 @@
 
 TOP_BUILD ?= $(CURDIR)/build/bc7e
 TILE_VIEW_DIR ?= $(CURDIR)/build/bc7e_tile/views
+TILE_VIEWS := $(TILE_VIEW_DIR)/bc7e_tile.gds
 # Runs repeat exactly only at a fixed thread count.
 TOP_CORES ?= 8
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/bc7e/base
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
 # DFFHQx4 has no scan twin.
+# RESULTS_DIR is given here, since the design's configuration adds stage
+# inputs to the flow's rules only when it knows that folder.
 TOP_FLOW := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bc7e/config.mk \
-  WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_CORES) TILE_VIEW_DIR=$(TILE_VIEW_DIR) \
+  WORK_HOME=$(TOP_BUILD)/orfs RESULTS_DIR=$(TOP_RESULTS) NUM_CORES=$(TOP_CORES) TILE_VIEW_DIR=$(TILE_VIEW_DIR) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*"
 
 .PHONY: top-synth top-floorplan top-place top-cts top-final top-early top-ir top-report top-picture tile-views
 
 top-synth:
 	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
 
 top-floorplan: top-synth
 	$(TOP_FLOW) floorplan
-	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
+	cp -p $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
-	cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb
-	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/placed.sdc
+	cp -p $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb
+	cp -p $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/placed.sdc
 
 top-cts: top-place
 	$(TOP_FLOW) cts
-	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
+	cp -p $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
 
-# Routed top, before its ECO
-top-route: top-cts
+# Routed top, before its ECO. The copies keep the flow's dates, so that the
+# ECO is redone only when the routed top changed.
+top-route: top-cts $(TOP_BUILD)/routed.odb
+
+$(TOP_BUILD)/routed.odb: FORCE
 	$(TOP_FLOW) finish
-	for ext in odb gds v spef sdc; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_BUILD)/routed.$$ext || exit 1; done
+	for ext in odb gds v spef sdc; do cp -p $(TOP_RESULTS)/6_final.$$ext $(TOP_BUILD)/routed.$$ext || exit 1; done
 
 # ECO on the routed top (flow/bc7e/eco_repair.tcl, eco_route.tcl): long
 # clock leaves split, slew, setup and hold in func and hold in each test mode at each corner, one
@@ -48,11 +54,14 @@ TOP_ECO_RESULTS := $(TOP_ECO)/orfs/results/asap7/bc7e/base
 TOP_ECO_TEST_STEPS := shift:slow shift:typical shift:fast capture:slow capture:typical capture:fast
 TOP_ECO_STEPS := clock:typical func:slow+fast $(TOP_ECO_TEST_STEPS) func:typical func:slow+fast $(TOP_ECO_TEST_STEPS)
 TOP_ECO_FLOW := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bc7e/config.mk \
-  WORK_HOME=$(TOP_ECO)/orfs NUM_CORES=$(TOP_CORES) TILE_VIEW_DIR=$(TILE_VIEW_DIR) \
+  WORK_HOME=$(TOP_ECO)/orfs RESULTS_DIR=$(TOP_ECO_RESULTS) NUM_CORES=$(TOP_CORES) TILE_VIEW_DIR=$(TILE_VIEW_DIR) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*"
 
 .PHONY: top-route top-eco
-top-eco:
+top-eco: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(TILE_VIEWS) flow/bc7e/eco_repair.tcl flow/bc7e/eco_route.tcl \
+  $(wildcard constraints/bc7e/*.sdc) flow/bc7e/config.mk
 	mkdir -p $(TOP_ECO_RESULTS)
 	# The delay buffers in the stations carry the station's prefix twice, which
 	# the repair sessions drop from the names and so from the SPEF.
@@ -101,14 +110,18 @@ top-picture: top-place
 	  --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(TILE_VIEW_DIR)/bc7e_tile.lef
 
-# Tile views for the top, one session for each corner
+# Tile views for the top, one session for each corner, from the tile's final
+# layout (TILE_FINAL)
 TILE_BUILD := $(CURDIR)/build/bc7e_tile
 
-tile-views:
+tile-views: $(TILE_VIEWS)
+
+$(TILE_VIEWS): $(TILE_FINAL)/6_final.odb flow/bc7e/tile_views.tcl \
+  constraints/bc7e_tile/func.sdc
 	mkdir -p $(TILE_VIEW_DIR)
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner TILE_BUILD=$(TILE_BUILD) TILE_VIEW_DIR=$(TILE_VIEW_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  TILE_SDC=$(CURDIR)/constraints/bc7e_tile/func.sdc \
+	  TILE_ODB=$(TILE_FINAL)/6_final.odb TILE_SDC=$(CURDIR)/constraints/bc7e_tile/func.sdc \
 	  openroad -no_init -exit $(CURDIR)/flow/bc7e/tile_views.tcl || exit 1; \
 	done
-	if [ -z "$$TILE_ODB" ]; then cp $(TILE_BUILD)/eco/results/6_final.gds $(TILE_VIEW_DIR)/bc7e_tile.gds; fi
+	cp $(TILE_FINAL)/6_final.gds $@
