@@ -64,7 +64,7 @@ export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export POST_FLOORPLAN_TCL = $(BC7E_FLOW)/floorplan.tcl
 ifneq ($(RESULTS_DIR),)
 $(RESULTS_DIR)/2_1_floorplan.odb: $(BC7E_FLOW)/floorplan.tcl $(BC7E_ROOT)/flow/lib/scan.tcl $(BC7E_FLOW)/setup.tcl \
-  $(BC7E_FLOW)/pins.tcl $(BC7E_FLOW)/pdn.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/bc7e_tile_slow.lib $(TILE_VIEW_DIR)/bc7e_tile_fast.lib
+  $(BC7E_FLOW)/pins.tcl $(BC7E_FLOW)/pdn.tcl $(BC7E_FLOW)/grid_vias.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/bc7e_tile_slow.lib $(TILE_VIEW_DIR)/bc7e_tile_fast.lib
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(BC7E_FLOW)/stitch.tcl $(BC7E_FLOW)/chain_ports.tcl $(BC7E_FLOW)/roots.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(BC7E_FLOW)/pre_cts.tcl $(BC7E_FLOW)/post_cts.tcl $(BC7E_FLOW)/flow.sdc
 endif
@@ -73,6 +73,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(BC7E_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(BC7E_FLOW)/grid_vias.tcl
 
 # M8 and M9 straps are 1.6 um wide in VDD and VSS pairs. Each tile draws its
 # current through the crossings of its M6 straps with the M7 straps, so

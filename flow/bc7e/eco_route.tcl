@@ -8,29 +8,8 @@ read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Grid at the keep-out's edges
-# Where an M7 strap ends 30 nm into an M8 strap at the keep-out's edge, the
-# grid put a V7 array whose cuts stand 2 nm outside the M8 strap (negative
-# enclosure in the via's parameters), and the deck flags V7.AUX.1. Such
-# vias go; each strap keeps its other crossings.
-set removed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial]} continue
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getBlockVia]
-      if {$via eq "NULL" || ![$via hasParams]} continue
-      set params [$via getViaParams]
-      if {[$params getXTopEnclosure] < 0 || [$params getYTopEnclosure] < 0
-          || [$params getXBottomEnclosure] < 0 || [$params getYBottomEnclosure] < 0} {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-}
-utl::info FLW 960 "$removed grid vias with a cut outside a strap removed."
+# Grid at the keep-out's edges, for a top routed before the grid step removed them
+source $::env(BC7E_FLOW)/grid_vias.tcl
 
 # Nets that changed
 # A net keeps its wiring unless it is destroyed, so every net whose pins,
