@@ -161,37 +161,42 @@ utl::info FLW 942 "$rerouted nets lose their wiring for the reroute."
 global_route -end_incremental
 
 # Detailed route
-# An old wire can still end on an access point that the new pin access no
-# longer offers, and the router then stops with DRT-1231 on a pin of a net
-# that kept its wiring. Such nets lose their wiring too and the route runs
-# again, at most three times. The pins come from the log, which the router
-# writes line by line.
-set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-set attempt 0
-set log_start [file size $log_file]
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-  incr attempt
-  set stream [open $log_file]
-  seek $stream $log_start
-  set text [read $stream]
-  close $stream
+# A repair that changed nothing leaves the routing as it is.
+if {[llength $changed] == 0 && [llength $moved] == 0} {
+  utl::info FLW 946 "No cell or net changed, so the routing stays."
+} else {
+  # An old wire can still end on an access point that the new pin access no
+  # longer offers, and the router then stops with DRT-1231 on a pin of a net
+  # that kept its wiring. Such nets lose their wiring too and the route runs
+  # again, at most three times. The pins come from the log, which the router
+  # writes line by line.
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set attempt 0
   set log_start [file size $log_file]
-  set cleared 0
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    incr attempt
+    set stream [open $log_file]
+    seek $stream $log_start
+    set text [read $stream]
+    close $stream
+    set log_start [file size $log_file]
+    set cleared 0
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      utl::info FLW 944 "[[$iterm getNet] getName] loses its wiring for the access of $pin."
+      incr cleared
     }
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    utl::info FLW 944 "[[$iterm getNet] getName] loses its wiring for the access of $pin."
-    incr cleared
-  }
-  if {$attempt > 3 || $cleared == 0} {
-    utl::error FLW 945 "Detailed route failed ($message) with no further net to clear."
+    if {$attempt > 3 || $cleared == 0} {
+      utl::error FLW 945 "Detailed route failed ($message) with no further net to clear."
+    }
   }
 }
 filler_placement $::env(FILL_CELLS)
