@@ -29,14 +29,16 @@ verdict() {
   step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF PASS"' _ "$@"
 }
 
-# layouts
+# layouts, with the tile's sign-off beside the top's layout
+# The top's levels check reads the tile's run, so the top's sign-off waits for it.
 step tile_layout make tile-eco
 step tile_views make tile-views
+verdict tile_signoff signoff/bc7e_tile.toml -j 4 &
+tile_signoff=$!
 step top_layout make top-final
+wait $tile_signoff
 
-# sign-off, the tile first since the top's levels check reads its run
-verdict tile_signoff signoff/bc7e_tile.toml
-verdict top_signoff signoff/bc7e.toml
+verdict top_signoff signoff/bc7e.toml -j 8
 
 # own checks
 step own_checks make checks
