@@ -16,6 +16,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # synthesis
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/bc7e_tile.json))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(TILE_FLOW)/canonicalize.tcl
+export SYNTH_SCRIPT = $(TILE_FLOW)/synth.tcl
 export SDC_FILE = $(PROJECT_ROOT)/constraints/bc7e_tile/func.sdc
 # ABC maps for 800 ps and leaves the rest of the cycle to wires, scan setup and
 # uncertainty. Given the whole cycle it rebuilds compare trees as ripple chains.
@@ -23,7 +25,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 800
 export ASAP7_USE_VT = LVT RVT SLVT
 # The stock adder map (FAx1, HAxp5) and ABC's own pass give slow arithmetic at 1 GHz.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# With -nordff no flip-flop moves into a table's read port, so registers stay where
+# the RTL has them and keep their names (finish_partition before the anchor table).
+export SYNTH_ARGS = -noabc -nordff
 export SYNTH_REPEATABLE_BUILD = 1
 
 # floorplan
@@ -67,6 +71,8 @@ export SKIP_REPORT_METRICS = 1
 
 # stage inputs that the stock rules don't list
 ifneq ($(RESULTS_DIR),)
+$(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(TILE_FLOW)/canonicalize.tcl
+$(RESULTS_DIR)/1_2_yosys.v: $(TILE_FLOW)/synth.tcl
 $(RESULTS_DIR)/2_1_floorplan.odb: $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/scan.tcl $(FLOW_LIB)/scan.tcl $(TILE_FLOW)/setup.tcl
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(TILE_FLOW)/stitch.tcl $(FLOW_LIB)/scan.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(TILE_FLOW)/post_cts.tcl $(FLOW_LIB)/scan.tcl $(SDC_FILE)
