@@ -63,16 +63,13 @@ top-eco: $(TOP_BUILD)/final.odb
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(TILE_VIEWS) flow/bc7e/eco_repair.tcl flow/bc7e/eco_route.tcl \
   $(wildcard constraints/bc7e/*.sdc) flow/bc7e/config.mk
 	mkdir -p $(TOP_ECO_RESULTS)
-	# The delay buffers in the stations carry the station's prefix twice, which
-	# the repair sessions drop from the names and so from the SPEF.
-	sed -E 's#(u_station_[0-3])/\1/#\1/#g' $(TOP_BUILD)/routed.spef > $(TOP_ECO)/routed.spef
 	previous=$(TOP_BUILD)/routed.odb; index=0; \
 	for step in $(TOP_ECO_STEPS); do \
 	  mode=$${step%%:*}; corners=$$(echo $${step#*:} | tr + ' '); index=$$((index + 1)); \
 	  out=$(TOP_ECO)/$${index}_$${mode}_$$(echo $${step#*:} | tr + _).odb; \
 	  $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bc7e/eco_repair.tcl RUN_LOG_NAME_STEM=eco_$$index \
 	    ECO_MODE=$$mode ECO_CORNERS="$$corners" ECO_IN=$$previous ECO_OUT=$$out \
-	    ECO_SPEF=$(TOP_ECO)/routed.spef ECO_REPORT=$(TOP_ECO)/$${index}_$$mode.rpt \
+	    ECO_SPEF=$(TOP_BUILD)/routed.spef ECO_REPORT=$(TOP_ECO)/$${index}_$$mode.rpt \
 	    > /dev/null || exit 1; \
 	  previous=$$out; \
 	done; \

@@ -43,19 +43,6 @@ foreach corner $corners {
 }
 read_db $::env(ECO_IN)
 
-# Names with the station's prefix twice
-# The clock tree step's delay buffers inside a station took the station's
-# path into their own names, and the timer finds no SPEF entry for such a
-# net. They lose the second prefix here, and ECO_SPEF comes with the same
-# names (see the Makefile), so that the clock's delay wires are timed.
-set renamed 0
-foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
-  if {[regexp {^(u_station_[0-3])/(u_station_[0-3])/(.*)$} [$object getName] -> first second rest] && $first eq $second} {
-    $object rename $first/$rest
-    incr renamed
-  }
-}
-utl::info FLW 952 "$renamed nets and cells renamed."
 foreach corner $corners {
   read_spef -corner $corner $::env(ECO_SPEF)
 }

@@ -146,9 +146,12 @@ proc delay_pin {pin_name inst_name index} {
   set iterm [[$block findInst $inst_name] findITerm [lindex [split $pin_name /] end]]
   lassign [$iterm getAvgXY] found x y
   set pin [get_pins $pin_name]
+  # insert_buffer puts the buffer in the load's module and prefixes that
+  # module's path, so the names given here are the leaf's own.
+  set leaf [lindex [split $inst_name /] end]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
     -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-    -buffer_name ${inst_name}_clock_delay_$index -net_name ${inst_name}_clock_$index
+    -buffer_name ${leaf}_clock_delay_$index -net_name ${leaf}_clock_$index
 }
 
 # Clock gate balance
