@@ -104,6 +104,10 @@ export BC7E_FLOW_SDC = $(BC7E_FLOW)/flow.sdc
 # Shift paths between neighbours on one clock leaf have about 10 ps of hold slack.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Routed P7 had slew over the limit on 305 pins, which the flow never
+# repairs after routing. The tile kept 20% of the limit in hand from the
+# global route on and met it.
+export SLEW_MARGIN = 20
 
 # Layout
 # The SRAM has no layout of its own in the kit.
