@@ -78,5 +78,7 @@ So the chain reorder fault (review row D5) is gone from the tile, and the ECO st
 The rtl check's own list (``points.txt``) shows what its 2,756 registers are: 1,952 RTL registers (``u_classifier.moments.sums`` among them) find no register of their name in the netlist, where synthesis gave 2,441 registers generated names (``_158199_`` and on), and 804 registers that read them differ; 392 more are undecided.
 Since the final netlist is proved equal to its synthesis, the difference lies between the RTL and synthesis's register names, and T4's figure (2,800) had the same cause, not the moved buffers that this record first blamed.
 It stays open; keeping register names through synthesis is the next step for it.
+The count of generated names in this paragraph is wrong: only 36 registers had them, and most of the unpaired registers came from register arrays that synthesis widened (tile_names.rst, which also gives the fix).
+In T5's netlist ``u_refit.line_texel[27][18]`` is RTL word 54, bit 18, for the same reason.
 
 The three hold misses (-1.74 ps, ``u_refit.line_texel[27][18]`` to ``u_refit.extremes_texel[18]`` and two others) are left for the tile's ECO stage, which was not run on T5: a reroute costs about an hour at 30 GB, which could not share the machine with the top's ECO route and sign-off in this session.
