@@ -129,3 +129,16 @@ The route step removed 22 grid vias whose V7 cuts stood 2 nm outside the M8 stra
 Its first try stopped with DRT-0222 on two leaf buffers left with no load by the clock step, which now moves such a buffer instead.
 The second try routed in 2 h 12 min at eight threads (15.4 GB at its peak) to no violation, and antenna checking found none, but the flow's ``design_is_routed`` then reported unrouted nets and the step stopped before it wrote the database.
 The step now lists every net of two pins or more without wiring and writes the database before it stops, so the next run will name the nets; until then the top's sign-off figures stay P7's.
+
+Trial of the flow changes on early tile views
+---------------------------------------------
+
+After the checkout moved to a new machine with an empty build folder, the top's flow was tried on views of the tile's clock tree database (run T6 at its tree, estimated parasitics, a separate build folder, four threads), to check the changes before the real run on the routed tile:
+
+- the grid step itself now removes the V7 arrays at the keep-out's edges (flow/bc7e/grid_vias.tcl, ``[INFO FLW-0960] 22 grid vias with a cut outside a strap removed``), the same 22 that the ECO removed on P7;
+- the clock tree's delay buffers in the stations now carry the station's prefix once (``u_station_3/u_mode_gate.u_icg_clock_delay_011720``), since insert_buffer adds the module path to the names it is given, so the ECO no longer renames nets or rewrites the SPEF;
+- the flow's constraints now bound the scan data pins as the func constraints do, and the flow keeps 20% of the slew limit in hand (``SLEW_MARGIN``, as the tile);
+- the global route ended with no overflow after 17 extra iterations, as P7, with setup at +0.7 ps and hold at +10.0 ps in the flow's estimate after repair (673 hold buffers).
+
+Views from the tile's floorplan, tried first, stopped global placement at ``[CRITICAL RSZ-2008] buffering pin input419/Y: wire step options empty``; the views from the clock tree database did not.
+The trial's figures rest on early tile views and are not the top's.
