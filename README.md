@@ -96,6 +96,8 @@ Tools the project needs, all on the build machine: `signoff` (the project's sign
 
 The test command took 2,417 s (40 minutes) in CI at commit 6776573, with the function checks beside the tile's placement.
 `build/` holds every result and is never committed.
+A stage is redone when the content of its inputs changes, not their dates.
+Each `make` first gives every unchanged tracked file back the date that `build/` recorded for its content (scripts/restamp.py), so a new checkout over an old `build/` reuses its stages.
 
 ## Documents
 
