@@ -55,7 +55,7 @@ def main():
             updated[name] = [digest, now]
 
     os.makedirs(os.path.dirname(os.path.abspath(record_path)), exist_ok=True)
-    temporary = record_path + ".new"
+    temporary = f"{record_path}.{os.getpid()}"
     with open(temporary, "w") as handle:
         json.dump(updated, handle, indent=0, sort_keys=True)
     os.replace(temporary, record_path)
