@@ -33,12 +33,18 @@ verdict() {
 # The top's levels check reads the tile's run, so the top's sign-off waits for it.
 step tile_layout make tile-eco
 step tile_views make tile-views
-verdict tile_signoff signoff/bc7e_tile.toml -j 4 &
+# After a change that moves the sign-off figures, SIGNOFF_RECORD=1 renews
+# runs/signoff.csv, which is then committed with the layouts' record.
+record=()
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  record=(--record)
+fi
+verdict tile_signoff signoff/bc7e_tile.toml -j 4 "${record[@]}" &
 tile_signoff=$!
 step top_layout make top-final
 wait $tile_signoff
 
-verdict top_signoff signoff/bc7e.toml -j 8
+verdict top_signoff signoff/bc7e.toml -j 8 "${record[@]}"
 
 # own checks
 step own_checks make checks
