@@ -82,3 +82,48 @@ The count of generated names in this paragraph is wrong: only 36 registers had t
 In T5's netlist ``u_refit.line_texel[27][18]`` is RTL word 54, bit 18, for the same reason.
 
 The three hold misses (-1.74 ps, ``u_refit.line_texel[27][18]`` to ``u_refit.extremes_texel[18]`` and two others) are left for the tile's ECO stage, which was not run on T5: a reroute costs about an hour at 30 GB, which could not share the machine with the top's ECO route and sign-off in this session.
+
+Run T6: the tile from synthesis on a new machine
+------------------------------------------------
+
+The build folder did not move with the checkout, so run T6 builds the tile again from synthesis with the flow at commit 801f170.
+Synthesis now keeps the RTL's register names (tile_names.rst), which changes the netlist, so T6 starts from a new placement rather than T5's.
+A first pass with the old synthesis (commit 7175b32) was stopped in detailed routing once the cause of the rtl misses was known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes at eight threads
+     - Result
+   * - synthesis
+     - 3.8
+     - 90,645 cells, 14,631 flip-flops, none with a generated name
+   * - global placement
+     - 13.8
+     -
+   * - clock tree and its repair
+     - 7.2
+     - setup +15.1 ps, hold +8.0 ps (flow's estimate), 565 hold buffers
+   * - global route and its repair
+     - 20.0
+     - setup +5.7 ps, hold +8.0 ps (estimate), 134 hold buffers
+   * - detailed route
+     - 75.0
+     - no violation (28,723, 3,496, 2,402, 82, 3, 3, 0), 29.6 GB at its peak
+
+Detailed routing took about half T5's time, because nothing else ran on the machine this time.
+The routed tile holds 96,352 cells besides fill and taps (13,892 um2).
+``signoff run signoff/bc7e_tile.toml --only rtl,equiv -D tile_final=build/bc7e_tile/results`` on T6 passed both:
+
+.. code-block:: text
+
+   PASS  equiv        5 of 5 items passed, 45 s
+   FAIL  rtl          6 of 7 items passed, 355 s
+           fail pending/*: nothing fails under the pending row bc7e_tile:rtl: remove the row
+           note: not a full proof: 201 of 44352 compare points rest on 20000 random cycles
+
+The only failing item was the pending row, which is gone.
+
+The ECO stage (``make tile-eco``) then read T6's SPEF at both corners and found one slew miss and 192 endpoints under its 8 ps hold margin, and added one buffer and 163 hold buffers.
+Those and their neighbours within 1 um made 725 new, moved or resized cells and 12,159 nets to reroute.
