@@ -162,8 +162,30 @@ Overflow and DRC count stay empty until a level is routed.
      - 0
      - 25,072 and 4,198 taps
      - 3,843
+   * - T6
+     - ``bc7e_tile``, synthesis with the RTL's register names, from synthesis on a new machine, then its ECO stage
+     - 801f170, ECO at af35009
+     - GDS after ECO
+     - +5.7 (flow's estimate at global route)
+     -
+     - +8.0 (ECO's estimate)
+     - 0
+     - 0
+     - 90,645 synthesised, 96,352 placed besides fill and taps
+     - 13,892
+   * - P8 trial
+     - ``bc7e``, flow changes on views of the clock tree database of T6's first, stopped pass
+     - 5dcb421
+     - global route
+     - +0.7 (estimate)
+     - 0
+     - +10.0 (estimate)
+     - 0 (after 17 extra iterations)
+     -
+     - 24,400
+     -
 
 Runs T4 to P7: eight threads. T4's, T5's and P7's slack, hold and DRC figures are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
 Top trials before P4 ran on the tile with its tree but unrouted, and are in top_clock_tree.rst.
 
-Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO and T5), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P7).
+Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P7 and the P8 trial), tile_names.rst (the register names behind T6's synthesis).

@@ -127,3 +127,6 @@ The only failing item was the pending row, which is gone.
 
 The ECO stage (``make tile-eco``) then read T6's SPEF at both corners and found one slew miss and 192 endpoints under its 8 ps hold margin, and added one buffer and 163 hold buffers.
 Those and their neighbours within 1 um made 725 new, moved or resized cells and 12,159 nets to reroute.
+Detailed routing of those took 41 minutes at eight threads (32.1 GB at its peak) and left no violation (14,275, then 763 in the second pass, 2 and 0 in the last ones); the whole stage took 52 minutes.
+The views for the top come from the ECO's layout, one session a corner, with the tile's insertion at 311.0 ps at SS, 234.7 ps at TT and 190.5 ps at FF (T5: 321.4 ps at SS).
+The ECO's layout is the tile's sign-off layout; its sign-off runs in the release run beside the top's layout.

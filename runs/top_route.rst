@@ -133,7 +133,7 @@ The step now lists every net of two pins or more without wiring and writes the d
 Trial of the flow changes on early tile views
 ---------------------------------------------
 
-After the checkout moved to a new machine with an empty build folder, the top's flow was tried on views of the tile's clock tree database (run T6 at its tree, estimated parasitics, a separate build folder, four threads), to check the changes before the real run on the routed tile:
+After the checkout moved to a new machine with an empty build folder, the top's flow was tried on views of the tile's clock tree database (the first, stopped pass of run T6, with the old synthesis, at its tree, estimated parasitics, a separate build folder, four threads), to check the changes before the real run on the routed tile:
 
 - the grid step itself now removes the V7 arrays at the keep-out's edges (flow/bc7e/grid_vias.tcl, ``[INFO FLW-0960] 22 grid vias with a cut outside a strap removed``), the same 22 that the ECO removed on P7;
 - the clock tree's delay buffers in the stations now carry the station's prefix once (``u_station_3/u_mode_gate.u_icg_clock_delay_011720``), since insert_buffer adds the module path to the names it is given, so the ECO no longer renames nets or rewrites the SPEF;
