@@ -6,7 +6,7 @@ Eight identical tiles (`bc7e_tile`) each finish a block every 16 cycles, so at t
 The top (`bc7e`) holds the block distributor, the pattern SRAM with its rotation sequencer, mask broadcast and BIST, the output collector, the clock and reset unit with the four staggered scan shift phases, and the scan pipeline.
 The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 
-![Tile routed (run T5): 163.7 x 143.1 um, pins on the south edge facing the spine](runs/bc7e_tile_routed.png)
+![Tile routed (run T6 after its ECO): 163.7 x 142.6 um, pins on the south edge facing the spine](runs/bc7e_tile_routed.png)
 
 ![Top routed (run P7): 704.9 x 366.2 um, the tile placed eight times, the SRAM and keep-out on the spine](runs/bc7e_routed.png)
 
@@ -77,8 +77,9 @@ Two have been made (commit 64808fb), each with such a reason:
 - the collector's output clock gate missed setup by 111.7 ps in run P6, because `m_axis_tready` reached its enable, so the gate now runs while a result waits and the port's state selects load or hold at the register's inputs (review row D7);
 - the top's gate-level runs from random starts failed on the result queue's overflow assertion before the first reset reached the tile, so the result queue's and texel store's assertions are judged from the first reset on, by a flag that exists only in simulation (review row D8).
 
-At the tile's 58% starting utilization the floorplan gives a tile of 163.728 x 143.1 um.
-With the 10 um channels of our floorplan and the 70 um spine that routing needed (review row D6) the die is 704.912 x 366.2 um (258,139 um2); at the 12 um channel limit it would be 714.912 x 380.2 um.
+At the tile's 58% starting utilization the floorplan gives a tile of 163.728 x 142.56 um (run T6, whose synthesis keeps the RTL's register names and is 0.4% smaller in area than T5's).
+With the 10 um channels of our floorplan and the 70 um spine that routing needed (review row D6) the die is 704.912 x 365.12 um (257,377 um2); at the 12 um channel limit it would be 714.912 x 379.12 um.
+The routed top P7 was drawn around T5's tile of 163.728 x 143.1 um, on a die of 704.912 x 366.2 um.
 
 ## Using it
 
@@ -91,10 +92,10 @@ Tools the project needs, all on the build machine: `signoff` (the project's sign
 | `make tile-views` | the tile's LEF, Liberty for each corner (one session a corner) and GDS for the top |
 | `make top-final` | the top to GDS on those views |
 | `make checks` | our own checks: scan-chain description, four-state reset simulation, scan shift simulation, SLVT share, floorplan targets, shift and functional IR across both levels, flat timing and clock latency |
-| `make signoff` | everything above from a clean checkout, then `signoff run` at both levels and `make checks` (scripts/signoff.sh) |
+| `make signoff` | everything above from a clean checkout, then `signoff run` at both levels and `make checks` (scripts/signoff.sh); with `SIGNOFF_RECORD=1` the sign-off runs renew `runs/signoff.csv` after a layout change |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
-The test command took 2,417 s (40 minutes) in CI at commit 6776573, with the function checks beside the tile's placement.
+The test command took 2,579 s in CI at commit 7175b32, and about 1,460 s (24 minutes, summed from its steps) on the build machine at commit af7ed41, with the function checks beside the tile's placement.
 `build/` holds every result and is never committed.
 A stage is redone when the content of its inputs changes, not their dates.
 Each `make` first gives every unchanged tracked file back the date that `build/` recorded for its content (scripts/restamp.py), so a new checkout over an old `build/` reuses its stages.
