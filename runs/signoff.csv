@@ -16,15 +16,15 @@ bc7e,synth_cells,15372
 bc7e,timed_endpoints,38955
 bc7e,wire_length_um,791781
 bc7e_tile,bench_tile_latency_cycles,153
-bc7e_tile,cell_area_um2,14006
-bc7e_tile,core_area_um2,22771.4
-bc7e_tile,die_area_um2,23429.5
+bc7e_tile,cell_area_um2,13909.6
+bc7e_tile,core_area_um2,22684.1
+bc7e_tile,die_area_um2,23341.1
 bc7e_tile,excepted_endpoints,0
 bc7e_tile,exceptions,3
-bc7e_tile,hold_slack_ns,-0.00174
+bc7e_tile,hold_slack_ns,0.006594
 bc7e_tile,period_ns,1
-bc7e_tile,power_mw,38.1162
-bc7e_tile,setup_slack_ns,0.006409
-bc7e_tile,synth_cells,90642
-bc7e_tile,timed_endpoints,88422
-bc7e_tile,wire_length_um,428303
+bc7e_tile,power_mw,38.2892
+bc7e_tile,setup_slack_ns,0.023984
+bc7e_tile,synth_cells,90645
+bc7e_tile,timed_endpoints,88398
+bc7e_tile,wire_length_um,429464

@@ -130,3 +130,21 @@ Those and their neighbours within 1 um made 725 new, moved or resized cells and 
 Detailed routing of those took 41 minutes at eight threads (32.1 GB at its peak) and left no violation (14,275, then 763 in the second pass, 2 and 0 in the last ones); the whole stage took 52 minutes.
 The views for the top come from the ECO's layout, one session a corner, with the tile's insertion at 311.0 ps at SS, 234.7 ps at TT and 190.5 ps at FF (T5: 321.4 ps at SS).
 The ECO's layout is the tile's sign-off layout; its sign-off runs in the release run beside the top's layout.
+
+Sign-off on T6 after its ECO (``SIGNOFF_RECORD=1 make signoff``, its tile step ``signoff run signoff/bc7e_tile.toml -j 4 --record``, 27 minutes beside the top's flow) leaves only the cell ceiling open:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed: setup +24.0 ps at SS, hold +6.6 ps at FF, in every mode
+   PASS  rtl          6 of 6 items passed (201 of 44,352 points on random cycles)
+   PASS  equiv, gatesim (20 of 20), bench, coverage (100% lines and branches), mutants (29 of 30, 20 of 20)
+   PASS  power        38.29 mW, workload, func, TT
+   PASS  ir           0.151% (1.06 mV), at most 0.3%
+   PASS  clocks       latency 346.9 ps at SS, skew 87.0 ps, port registers within 33.4 ps, clock slew 46.6 ps
+   PASS  electrical, drc, lvs, routing, grid, placement, parasitics, corners, sdc, constrained, exceptions, crossings, structure
+   OPEN  size         85,608 cells (at most 78000), buffers and ties aside; 52000 planned
+   SIGNOFF OPEN bc7e_tile (not signed off): 25 passed; open: size
+
+The mutant that survived sticks the result queue's load enable term ``push & occupied_padded[entry]`` at 0 (rtl/bc7e_result_queue.sv, line 52); whether a test can reach it has not been settled here, and the bars allow it.
+The run renewed runs/signoff.csv for the tile.
+The release script counts only ``SIGNOFF PASS`` as a pass, so its tile step reads FAIL.

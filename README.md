@@ -11,36 +11,37 @@ The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 ![Top routed (run P7): 704.9 x 366.2 um, the tile placed eight times, the SRAM and keep-out on the spine](runs/bc7e_routed.png)
 
 **Status: not signed off.**
-Both levels are routed to GDS and each has had a whole sign-off run.
-The tile (run T5), rerouted with the fixed chain reorder, passes equivalence, the gate-level benches, power, IR, slew, clocks, DRC and LVS, and misses hold by 1.7 ps on three endpoints, its cell ceiling, and the rtl check, whose misses come from synthesis's register names (runs/tile_eco.rst).
-The top (run P7) routes with no violation on a 70 um spine, and its sign-off run passes the layout, extraction, power, IR, equivalence and function checks, and misses setup, hold, slew, clock and one DRC rule (V7.AUX.1 at the keep-out's edge) by the figures below.
+The tile (run T6, rebuilt from synthesis on a new build machine, then its ECO stage) passes every sign-off check but its cell ceiling: setup, hold, slew, clocks, equivalence, the rtl check, gate-level benches, power, IR, DRC and LVS (runs/tile_eco.rst).
+Its synthesis now keeps the RTL's register names, which closed the rtl check (runs/tile_names.rst).
+The top was routed as run P7 on an earlier machine, and its sign-off run there missed setup, hold, slew, clock and one DRC rule by the figures below.
+Its build folder did not move with the checkout, so the top is being rebuilt on T6's views with the flow changes that P7 and its ECO called for (runs/top_route.rst); that release run (`make signoff`) had not finished when these figures were written.
 The RTL was frozen at commit 5891ba1 and changed twice since, for reasons from the runs (below).
-The tile's figures come from run T5 (commit 2ecf732) and its sign-off run, the top's from run P7 (commit c3825e6) and its sign-off run, and the bench figures from commit 64808fb.
+The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009) and its sign-off in the release run started at commit 9673e77, the top's from run P7 (commit c3825e6) and its sign-off run, and the bench figures from commit 64808fb.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 8.0 Gtexel/s | 8.0 Gtexel/s | top bench, workload run |
-| Tile setup at SS, routed | WNS at least 0 | +6.4 ps | T5 sign-off |
-| Tile hold at FF, routed | at least 0 | -1.7 ps, 3 of 29,291 endpoints | T5 sign-off |
-| Tile slew | at most 0.32 ns | 0.3185 ns, no pin over | T5 sign-off |
-| Tile DRC and LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | T5 sign-off |
-| Tile equivalence and gate-level benches | pass | equivalence with synthesis and all benches pass; the rtl check misses 2,756 registers on synthesis's generated names | T5 sign-off, runs/tile_eco.rst |
-| Tile power and IR | IR share at most 0.3% | 38.1 mW (workload, TT), VDD 0.19%, VSS 0.14% | T5 sign-off |
-| Tile clock | port registers within 5% or 30 ps of the mean, slew at most 60 ps | latency 355 ps at SS, port registers within 49.4 ps, slew 24.7 ps | T5 sign-off |
+| Tile setup at SS, routed | WNS at least 0 | +24.0 ps | T6 sign-off |
+| Tile hold at FF, routed | at least 0 | +6.6 ps in every mode | T6 sign-off |
+| Tile slew | at most 0.32 ns | no pin over (electrical passes) | T6 sign-off |
+| Tile DRC and LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | T6 sign-off |
+| Tile equivalence and gate-level benches | pass | equivalence with synthesis and with the RTL (201 of 44,352 points on random cycles), all 20 gate-level runs pass | T6 sign-off, runs/tile_names.rst |
+| Tile power and IR | IR share at most 0.3% | 38.3 mW (workload, TT), 0.15% (1.06 mV) | T6 sign-off |
+| Tile clock | port registers within 5% or 30 ps of the mean, slew at most 60 ps | latency 346.9 ps at SS, skew 87.0 ps, port registers within 33.4 ps, slew 46.6 ps | T6 sign-off |
 | Top setup at SS | WNS at least 0 | -136.5 ps, 58 endpoints, all from scan_in pins bounded at 1 ns in func | P7 sign-off |
 | Top hold at FF | at least 0 | -18.8 ps, 129 endpoints (func); outputs in shift -46.3 ps | P7 sign-off |
 | Top slew | at most 0.32 ns | 0.672 ns on 305 pins at SS | P7 sign-off |
 | Top clock | port registers within 50 ps, slew at most 60 ps | port skew 62.3 ps at 4 of 648, slew 151.7 ps at TT on 36 pins | P7 sign-off |
 | Top routing, LVS, grid, IR | no overflow, clean | 0 overflow, 0 router violations; lvs, routing, grid, power and ir pass | P7 sign-off |
 | Top DRC | no class of error beyond a stock block's | 154 markers of V7.AUX.1 at the keep-out's north edge | P7 sign-off |
-| Tile cells | planned 26,000 | 85,585 logic cells routed | T5 sign-off |
+| Tile cells | planned 26,000 (ceiling 78,000 in sign-off) | 85,608 from synthesis, buffers and ties aside; 96,516 placed | T6 sign-off |
 | Top's own cells | planned 14,000 | 25,072 routed with the tree and 3,455 hold buffers | P7 |
-| Tile size and utilization | nearly square, 58% at start | 163.7 x 143.1 um (1.15:1), 57.9% at start | T4 |
+| Tile size and utilization | nearly square, 58% at start | 163.7 x 142.6 um (1.15:1), 61.7% routed | T6 sign-off |
 | Die | about 2:1, channels at most 12 um | 704.9 x 366.2 um (1.92:1) with a 70 um spine, channels 9.97 to 10.03 um, 5 um at the north and south edges | P7, floorplan targets |
 | Static IR, top share | at most 2.1% at the workload's load | 0.85% (5.9 mV), power 21.5 mW with the tiles' and SRAM's views | P7 sign-off |
-| Static IR, tile share | at most 0.3% | 0.19% (VDD) | T5 sign-off |
+| Static IR, tile share | at most 0.3% | 0.15% | T6 sign-off |
 | Shift and functional IR, both levels at 1.25 times | at most 3% per rail | shift 1.45% VDD, 1.37% VSS (worst of four windows); functional 1.55% VDD, 1.40% VSS | P7 top (before its ECO) with T5, own IR checks; maps runs/ir_shift_VDD.png, runs/ir_func_VDD.png |
 | SLVT share | at most 25% of cells | tile 12.3%, top 0.0%, partition 11.9% | T4 and P7, vt_share |
 | Scan chains | at most 300 flops, within one level | 450 chains, longest 272, entry flops 1 (group 0) and 2 (groups 1 to 3), traced on the netlists | T4 and P7, scan-chain description |
@@ -50,25 +51,27 @@ The tile's figures come from run T5 (commit 2ecf732) and its sign-off run, the t
 | Scan load and unload, R2 | every tile holds the shared pattern | all 121,057 scan flops loaded at the same shift, 124,679 scan-out bits unloaded in 547 shifts | P7 and T4 netlists, scan shift simulation |
 | Four-state reset | no control output unknown after reset | none unknown in 120 cycles | P7 and T4 netlists, reset simulation |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| Mutants | within the bars | tile 29 of 30 caught (the survivor is unreachable under the credit rule) | T4 sign-off |
+| Mutants | within the bars | tile 29 of 30 and 20 of 20 in control logic | T6 sign-off |
 
 ## What is closed and what is open
 
 Closed:
 - the reference model, the RTL of every unit at full size, frozen at commit 5891ba1 with two later changes for reasons from the runs;
 - top and tile testbenches, written from the interface document, all runs passing, coverage 100% at both levels and mutants within the bars;
-- constraints by mode for both levels, and the tile routed to GDS with its 54 scan chains stitched and reordered by clock leaf, its clock tree and no router violation;
-- the top routed to GDS (P7) with the tile eight times, its 18 own chains, its group clock trees balanced against the tiles' insertion, and no router violation; its sign-off passes lvs, routing, grid, parasitics, corners, power, ir, equiv, rtl, bench, mutants, coverage, crossings and the structure checks;
-- our own checks written and each seen to fail on a bad input; the scan-chain description, SLVT share, floorplan targets and the four-state reset simulation, the scan shift simulation and clock latency and skew pass on the P7 top with the T4 tile, and shift and functional IR across both levels pass on the P7 top with the T5 tile;
-- the tile T5: equivalence, gate-level benches, power, IR, slew, clocks, DRC and LVS pass.
+- constraints by mode for both levels;
+- the tile T6 routed to GDS with its 54 scan chains stitched and reordered by clock leaf, its clock tree, its ECO and no router violation, and its views for the top written one corner a session; its sign-off passes every check but size;
+- the top routed to GDS (P7) with the tile eight times, its 18 own chains, its group clock trees balanced against the tiles' insertion, and no router violation; its sign-off passed lvs, routing, grid, parasitics, corners, power, ir, equiv, rtl, bench, mutants, coverage, crossings and the structure checks;
+- our own checks written and each seen to fail on a bad input; the scan-chain description, SLVT share, floorplan targets and the four-state reset simulation, the scan shift simulation and clock latency and skew passed on the P7 top with the T4 tile, and shift and functional IR across both levels on the P7 top with the T5 tile;
+- stage reuse by content, so that `make signoff` resumes over an existing `build/` from a new checkout.
 
 Open (each stands in `signoff/pending` with its figure):
-- the tile misses hold by 1.7 ps on three endpoints (its ECO stage was not run on T5), is 3.4 times its planned cell count (runs/refit_lanes.rst), and the rtl check misses 2,756 registers that synthesis gave generated names;
-- the top's sign-off figures are still run P7's, before its ECO: setup on the scan_in bound in func, hold at FF and on m_axis outputs in the test modes, slew, clock slew and port skew, and 154 V7 cuts breaking V7.AUX.1 at the keep-out's edges;
-- the top's ECO stage (`make top-eco`, runs/top_route.rst) repairs all of these in its sessions on P7's parasitics, and its route step reached no router violation and no antenna violation, but stopped at its last check for unrouted nets without writing the database; that check now names the nets and keeps the database, and the stage has to run again (about 2.5 hours);
-- the top's gate-level stagger run failed from one random start with the T4 tile netlist inside, and has not been run with T5's;
-- flat timing fails on the routed top P7 with the T4 tile (the same misses as sign-off's and hold into the tiles);
-- `make signoff` has not been run from a clean checkout.
+- the tile is 3.3 times its planned cell count and over its ceiling of 78,000 cells in sign-off (runs/refit_lanes.rst);
+- the top's sign-off figures are still run P7's: setup on the scan_in bound in func, hold at FF and on m_axis outputs in the test modes, slew, clock slew and port skew, and 154 V7 cuts breaking V7.AUX.1 at the keep-out's edges; the flow now repairs the scan_in bound, keeps 20% of the slew limit in hand and leaves out the V7 cuts at the grid step, and the ECO stage repaired the rest in its estimates on P7, but no top has yet been routed with these changes;
+- the top's ECO route step on P7 routed without violation but stopped at its unrouted-net check, which now names the nets and keeps the database;
+- the top's gate-level stagger run failed from one random start with the T4 tile netlist inside, and has not been run with a later tile;
+- flat timing fails on the routed top P7 with the T4 tile (the same misses as sign-off's and hold into the tiles), and the own checks have not been run on T6;
+- `make signoff` ran from commit 9673e77 on the new machine and reused T6 and its ECO, which had been built there from an empty `build/`; its tile sign-off ended OPEN on size alone after 1,622 s, and its top layout was still running when these figures were written (runs/release.rst).
+
 ## RTL freeze
 
 The RTL was frozen at commit 5891ba1, after the last changes that the clock tree runs called for (review rows D3 and D4 in `doc/design_review.rst`).
