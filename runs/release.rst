@@ -27,6 +27,6 @@ Started at commit 9673e77 with ``SIGNOFF_RECORD=1``, after run T6 and its ECO ha
      - running when this was written
      -
 
-The tile's layout from synthesis to its ECO took about 3 h 15 min at eight threads (synthesis 4 minutes, placement 15, clock tree 7, global route 20, detailed route 75, final report and GDS 10, ECO 52).
+The tile's layout from synthesis to its ECO took about 3 hours at eight threads (synthesis 4 minutes, placement 15, clock tree 7, global route 20, detailed route 75, final report and GDS 10, ECO 52).
 The reused steps took 47 s each, which the flow spends reading its logs.
 The top's steps, its sign-off and our own checks are still to be recorded.
