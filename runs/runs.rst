@@ -184,6 +184,17 @@ Overflow and DRC count stay empty until a level is routed.
      -
      - 24,400
      -
+   * - P8
+     - ``bc7e``, T6's views, flow changes of 5dcb421, in the release run
+     - 9673e77
+     - global route (running)
+     - -0.4 (flow's estimate)
+     - -0.4
+     - +10.0 (estimate)
+     - 0 (after extra iterations)
+     -
+     -
+     -
 
 Runs T4 to P7: eight threads. T4's, T5's and P7's slack, hold and DRC figures are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
 Top trials before P4 ran on the tile with its tree but unrouted, and are in top_clock_tree.rst.
