@@ -191,7 +191,7 @@ Overflow and DRC count stay empty until a level is routed.
      - -0.4 (flow's estimate)
      - -0.4
      - +10.0 (estimate)
-     - 0 (after extra iterations)
+     - 0 (after 18 extra iterations)
      -
      -
      -
