@@ -187,7 +187,7 @@ Overflow and DRC count stay empty until a level is routed.
    * - P8
      - ``bc7e``, T6's views, flow changes of 5dcb421, in the release run
      - 9673e77
-     - global route (running)
+     - global route; detailed route running
      - -0.4 (flow's estimate)
      - -0.4
      - +10.0 (estimate)

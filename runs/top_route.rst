@@ -149,4 +149,5 @@ Run P8 in the release run
 Run P8 is the top's layout in the release run, on the views of T6 after its ECO (tile insertion 311.0 ps at SS).
 The grid step removed the same 22 V7 arrays, and the tree step delayed each tile's clock pin by two to five buffers to within 12.3 ps of the top's registers (``Ungated register mean 1084.5 ps late, tile insertion 326.5 ps late``).
 Setup after the tree's repair was -36.1 ps at ``u_distributor.s_axis_tready`` in the flow's estimate, and -0.4 ps on that endpoint after the global route's repair, with 3,375 hold buffers from the tree step.
-Detailed routing and the ECO stage follow in the same run.
+The global route took 64 minutes, most of it in hold repair (835 endpoints under the 10 ps margin, 492 hold buffers, hold +10.0 ps in the estimate afterwards; setup repair stopped at -0.4 ps with RSZ-0062).
+Detailed routing started at 1 h 21 min into the release run; it and the ECO stage follow in the same run.
