@@ -24,7 +24,7 @@ Started at commit 9673e77 with ``SIGNOFF_RECORD=1``, after run T6 and its ECO ha
      - FAIL: ``SIGNOFF OPEN bc7e_tile``, 25 passed, open: size
      - 1,622
    * - top_layout (``make top-final``)
-     - running when this was written
+     - P8 routed to GDS after 2 h 8 min (no router violation); its ECO stage was running when this was written
      -
 
 The tile's layout from synthesis to its ECO took about 3 hours at eight threads (synthesis 4 minutes, placement 15, clock tree 7, global route 20, detailed route 75, final report and GDS 10, ECO 52).

@@ -187,16 +187,16 @@ Overflow and DRC count stay empty until a level is routed.
    * - P8
      - ``bc7e``, T6's views, flow changes of 5dcb421, in the release run
      - 9673e77
-     - global route; detailed route running
+     - GDS before its ECO
      - -0.4 (flow's estimate)
      - -0.4
      - +10.0 (estimate)
      - 0 (after 18 extra iterations)
-     -
+     - 0 (router)
      -
      -
 
 Runs T4 to P7: eight threads. T4's, T5's and P7's slack, hold and DRC figures are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
 Top trials before P4 ran on the tile with its tree but unrouted, and are in top_clock_tree.rst.
 
-Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P7 and the P8 trial), tile_names.rst (the register names behind T6's synthesis).
+Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P8 and the P8 trial), release.rst (the release runs), tile_names.rst (the register names behind T6's synthesis).

@@ -150,4 +150,5 @@ Run P8 is the top's layout in the release run, on the views of T6 after its ECO 
 The grid step removed the same 22 V7 arrays, and the tree step delayed each tile's clock pin by two to five buffers to within 12.3 ps of the top's registers (``Ungated register mean 1084.5 ps late, tile insertion 326.5 ps late``).
 Setup after the tree's repair was -36.1 ps at ``u_distributor.s_axis_tready`` in the flow's estimate, and -0.4 ps on that endpoint after the global route's repair, with 3,375 hold buffers from the tree step.
 The global route took 64 minutes, most of it in hold repair (835 endpoints under the 10 ps margin, 492 hold buffers, hold +10.0 ps in the estimate afterwards; setup repair stopped at -0.4 ps with RSZ-0062).
-Detailed routing started at 1 h 21 min into the release run; it and the ECO stage follow in the same run.
+Detailed routing started at 1 h 21 min into the release run and took 45 minutes at eight threads (14.8 GB at its peak) to no violation (1,035 after the second pass, then 4, 2, 0); the final report and GDS followed (picture: runs/bc7e_routed.png).
+The ECO stage and the top's sign-off follow in the same run.

@@ -8,13 +8,13 @@ The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 
 ![Tile routed (run T6 after its ECO): 163.7 x 142.6 um, pins on the south edge facing the spine](runs/bc7e_tile_routed.png)
 
-![Top routed (run P7): 704.9 x 366.2 um, the tile placed eight times, the SRAM and keep-out on the spine](runs/bc7e_routed.png)
+![Top routed (run P8, before its ECO): 704.9 x 365.1 um, the tile placed eight times, the SRAM and keep-out on the spine](runs/bc7e_routed.png)
 
 **Status: not signed off.**
 The tile (run T6, rebuilt from synthesis on a new build machine, then its ECO stage) passes every sign-off check but its cell ceiling: setup, hold, slew, clocks, equivalence, the rtl check, gate-level benches, power, IR, DRC and LVS (runs/tile_eco.rst).
 Its synthesis now keeps the RTL's register names, which closed the rtl check (runs/tile_names.rst).
 The top was routed as run P7 on an earlier machine, and its sign-off run there missed setup, hold, slew, clock and one DRC rule by the figures below.
-Its build folder did not move with the checkout, so the top is being rebuilt on T6's views with the flow changes that P7 and its ECO called for (runs/top_route.rst); that release run (`make signoff`) had not finished when these figures were written.
+Its build folder did not move with the checkout, so the top was rebuilt as run P8 on T6's views with the flow changes that P7 and its ECO called for, and routed with no violation (runs/top_route.rst); the release run (`make signoff`) was in the top's ECO stage, before the top's sign-off and our own checks, when these figures were written.
 The RTL was frozen at commit 5891ba1 and changed twice since, for reasons from the runs (below).
 The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009) and its sign-off in the release run started at commit 9673e77, the top's from run P7 (commit c3825e6) and its sign-off run, and the bench figures from commit 64808fb.
 
@@ -70,7 +70,7 @@ Open (each stands in `signoff/pending` with its figure):
 - the top's ECO route step on P7 routed without violation but stopped at its unrouted-net check, which now names the nets and keeps the database;
 - the top's gate-level stagger run failed from one random start with the T4 tile netlist inside, and has not been run with a later tile;
 - flat timing fails on the routed top P7 with the T4 tile (the same misses as sign-off's and hold into the tiles), and the own checks have not been run on T6;
-- `make signoff` ran from commit 9673e77 on the new machine and reused T6 and its ECO, which had been built there from an empty `build/`; its tile sign-off ended OPEN on size alone after 1,622 s, and its top layout was still running when these figures were written (runs/release.rst).
+- `make signoff` ran from commit 9673e77 on the new machine and reused T6 and its ECO, which had been built there from an empty `build/`; its tile sign-off ended OPEN on size alone after 1,622 s, and its top layout had routed P8 to GDS with no router violation and was in its ECO stage when these figures were written (runs/release.rst).
 
 ## RTL freeze
 
