@@ -118,7 +118,10 @@ reset-sim:
 # Every own check, one after the other so that no two large sessions meet.
 # Each runs even when an earlier one fails, and the target fails at the end.
 .PHONY: checks
-OWN_CHECKS := scan-chains reset-sim scan-shift vt-share floorplan-targets ir-shift ir-func timing-checks
+# Functional IR reads the power of the top's sign-off run; the others can
+# run beside it.
+OWN_CHECKS_BESIDE := scan-chains reset-sim scan-shift vt-share floorplan-targets ir-shift timing-checks
+OWN_CHECKS := $(OWN_CHECKS_BESIDE) ir-func
 
 checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

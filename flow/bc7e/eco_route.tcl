@@ -78,25 +78,34 @@ foreach inst [lsort -unique $neighbours] {
   }
 }
 
-# Incremental global route
-# The router learns of a net through its pins, so each changed net has one
-# pin taken off and put back after the incremental route begins.
-global_route -start_incremental
+# Global route of the changed nets alone
+# The flow's incremental global route (global_route -start_incremental) finds
+# no net to reroute in a database read from a file: it rerouted none of the
+# nets whose wiring went, which kept the guides of their first route, and the
+# nets that the repair sessions made had no guide, so the detailed route left
+# all 961 of them without wiring on P8. The changed nets are therefore named
+# to the global router, which routes only them, around the wiring of the
+# others, and keeps every other net's guides.
 set rerouted 0
 foreach net [lsort -unique $changed] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms]} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
+  grt::add_net_to_route $net
   incr rerouted
 }
 utl::info FLW 962 "$rerouted nets lose their wiring for the reroute."
-global_route -end_incremental
+global_route -verbose
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"
+      && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 967 "$unguided nets without wiring have no route guide."
+}
 
 # Detailed route
 # An old wire can still end on an access point that the new pin access no
