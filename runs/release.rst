@@ -24,9 +24,68 @@ Started at commit 9673e77 with ``SIGNOFF_RECORD=1``, after run T6 and its ECO ha
      - FAIL: ``SIGNOFF OPEN bc7e_tile``, 25 passed, open: size
      - 1,622
    * - top_layout (``make top-final``)
-     - P8 routed to GDS after 2 h 8 min (no router violation); its ECO stage was running when this was written
+     - P8 routed to GDS after 2 h 8 min (no router violation); the run ended in its ECO route
      -
 
 The tile's layout from synthesis to its ECO took about 3 hours at eight threads (synthesis 4 minutes, placement 15, clock tree 7, global route 20, detailed route 75, final report and GDS 10, ECO 52).
 The reused steps took 47 s each, which the flow spends reading its logs.
-The top's steps, its sign-off and our own checks are still to be recorded.
+The run ended in the top's ECO route, before the top's sign-off and our own checks.
+
+Second and third runs
+---------------------
+
+The second run (commit e44b2e3, ``SIGNOFF_RECORD=1``) reused every stage up to routed P8 and ran the top's ECO stage, whose route stopped on 961 nets without wiring (top_route.rst); the top's sign-off and our own checks then failed for want of the final database, after 4,653 s in all.
+
+The third run (commit aae3392, ``SIGNOFF_RECORD=1``) followed the route step's fix, with our own checks beside the top's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - tile_layout (``make tile-eco``, reused)
+     - PASS
+     - 44
+   * - tile_views (``make tile-views``, reused)
+     - PASS
+     - 43
+   * - tile_signoff
+     - FAIL: ``SIGNOFF OPEN bc7e_tile``, 25 passed, open: size
+     - 1,532
+   * - top_layout (``make top-final``: P8's ECO stage, route and GDS)
+     - PASS
+     - 3,177
+   * - top_signoff
+     - FAIL: ``SIGNOFF FAIL bc7e``, 24 passed; failed: gatesim, drc, clocks, whose pending rows still named P7 and no longer failed; open: slack, electrical, levels
+     - 3,385
+   * - own_checks (all but functional IR, beside the top's sign-off)
+     - FAIL: scan-chain description, reset simulation, SLVT share, floorplan targets and shift IR pass; flat timing and clock latency fail; the scan shift simulation's compiler was stopped by the kernel for memory (11.8 GB beside the sign-off run)
+     - 2,306
+   * - own_checks_ir_func
+     - PASS
+     - 567
+
+The run took 7,216 s (2 h 0 min).
+After it, the pending rows were renewed from its figures and a run of sign-off's ``slack``, ``electrical``, ``clocks``, ``gatesim`` and ``levels`` checks on the same databases ended ``SIGNOFF PARTIAL`` with slack, electrical and levels open under their new rows and clocks and gatesim passing; the scan shift simulation ran again on its own.
+
+Our own checks on P8 after its ECO with T6 after its ECO:
+
+.. code-block:: text
+
+   PASS scan chains: 54 chains (tile), 450 chains (top), 0 errors; longest chain 271
+   PASS four-state reset: no control output unknown in 120 cycles after reset
+   pass: tile SLVT 12.29% (11862 of 96516 cells), top 0.00%, partition 11.88%, at most 25%
+   pass: tile 163.728 x 142.560 um, aspect 1.148; starting utilization 57.9%; channels 5.000 to 10.032 um, at most 12 um
+   pass: VDD shift window 0, 169.4 mW: 1.496% (10.47 mV), 9.49 mV in the top and 0.99 mV in the tile; at most 3%
+   pass: VDD functional, 405.8 mW: 1.508% (10.56 mV), 9.32 mV in the top and 1.24 mV in the tile; at most 3%
+   mode     corner    setup     into   out of     hold     into   out of   failing unchecked
+   func     slow     -115.6    -89.7    383.6    -23.5      7.4    -23.5     46/76       452
+   func     fast      185.4    294.5    661.4    -27.8     -9.3    -27.8     0/344       452
+   shift    slow      581.3   1004.1   1820.8    -19.2     26.3     24.4       0/8         2
+   shift    fast      722.6   1446.3   2019.6    -26.7     -9.3     -5.2     0/107         2
+   FAIL top func slow: u_tile_s2 mean arrival +89.0 ps from station 2 (pin 734.1 + tile 346.9), limit 80
+
+IR maps of both modes: runs/ir_func_VDD.png and runs/ir_shift_VDD.png (2 um bins, colour scale 0 to 21.0 mV).
+
+Since that run, the netlist simulations (reset and scan shift) run after the top's sign-off with functional IR, not beside it, since the kernel stopped the simulator's compiler there for memory.

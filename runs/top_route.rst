@@ -152,3 +152,47 @@ Setup after the tree's repair was -36.1 ps at ``u_distributor.s_axis_tready`` in
 The global route took 64 minutes, most of it in hold repair (835 endpoints under the 10 ps margin, 492 hold buffers, hold +10.0 ps in the estimate afterwards; setup repair stopped at -0.4 ps with RSZ-0062).
 Detailed routing started at 1 h 21 min into the release run and took 45 minutes at eight threads (14.8 GB at its peak) to no violation (1,035 after the second pass, then 4, 2, 0); the final report and GDS followed (picture: runs/bc7e_routed.png).
 The ECO stage and the top's sign-off follow in the same run.
+
+ECO stage of P8 and the top's sign-off
+--------------------------------------
+
+The ECO stage ran twice in the release runs on routed P8 with T6's views.
+Its 16 repair sessions gave the same result both times (6 minutes):
+
+- the clock step split 8 leaves of the BIST's pattern clock and one of its register clock, 57 registers on a new or moved leaf buffer;
+- the first func session (SS and FF) started at setup -40.3 ps at SS and hold -20.4 ps at FF, buffered 70 nets for slew, resized 215 cells and added 303 hold buffers, and ended at setup +10.1 ps and hold +5.0 ps in its estimate;
+- the shift sessions added 565 hold buffers (hold -110.3 ps at SS before), the capture sessions 36; the second round changed nothing.
+
+The first route (commit fe1bf61) took the wiring off 10,002 nets and routed to no violation in 46 minutes, but then stopped at its own check: 961 nets had no wiring (``FLW-0966``), and these were exactly the 961 nets that the repair sessions had made.
+A trial on the repaired database showed the cause: the flow's incremental global route (``global_route -start_incremental`` and ``-end_incremental``), started on a database read from a file, reported ``rerouting 0 nets``, so the old nets kept the guides of their first route and the new nets got none, and the detailed router leaves a net without guides unrouted.
+The route step now names the changed nets to the global router (``grt::add_net_to_route``), which routes only them around the others' wiring (10,002 nets in 15 seconds, no overflow) and keeps every other net's guides, and it stops if a net without wiring still has no guide (commit aae3392).
+The second route then ran to no violation in 40 minutes (24,982 violations after the first pass, then 761, 473, 4, 2, 0; 15.5 GB at its peak), with no antenna violation and no unrouted net, and the final report and GDS followed; the whole layout step took 3,177 s (picture: runs/bc7e_routed.png, from the final report).
+
+Sign-off of P8 after the ECO (release run at commit aae3392; the pending rows then still named P7, so the run ended ``SIGNOFF FAIL`` on three rows that no longer fail, and its figures below come from its report):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          (3 of 4; the fourth was the stale pending row: no marker in the judged rules)
+   PASS  clocks       (15 of 16; the sixteenth was the stale pending row)
+   PASS  gatesim      (24 of 25; the twenty-fifth was the stale pending row)
+   OPEN  slack        62 of 72 items passed
+           setup/func/SS: -0.1156 ns, scan_in[28] to u_station_3/u_scan_north/entry_q[0][28]; 40 of 12395 endpoints
+           hold/func/FF: -0.010881 ns, u_station_3/u_mask/word[24] to u_station_1/return_data[14]/SI; 99 of 11944
+           hold/shift/FF: -0.026682 ns, s_axis_tdata[113] to u_distributor.head_data[113]/D; 63 of 12394
+   OPEN  electrical   10 of 19 items passed
+           slew/func/SS: 47 pins over; worst hold17636/A 0.7291 ns (at most 0.32)
+   OPEN  levels       the tile's run is OPEN on size
+   figures: power_mw=327.49 setup_slack_ns=-0.1156 hold_slack_ns=-0.026682 wire_length_um=7.8248e+05
+
+What the misses come from (counted from sign-off's endpoint tables):
+
+- every setup miss is an input path in func: 34 scan_in bounds (1 ns, ignoring clock latency) and 6 texel inputs (down to -76.4 ps at ``u_distributor.head_data[152]``); the worst starts with a chain of ten hold buffers that the shift sessions added, since in shift the tester launches these pins from ``shift_ph0_out`` and their registers sit about 1 ns down the ``shift_ph0`` tree, so shift hold asks for more delay than the func bounds allow; the shift sessions do not see func, and no ECO can meet both, only a tree that brings ``shift_ph0_out`` nearer the port registers' insertion;
+- hold at FF in func: 93 of the 99 misses are tile results into the stations' return registers (down to -9.3 ps, tile N1 to ``u_station_1/return_data[46]``), where the func session's estimate had ended at +5.0 ps; why the two differ has not been found yet;
+- hold at FF in shift and capture: 53 texel inputs and 4 scan_in pins, the same port paths as above, with too little delay at FF after routing;
+- slew: 47 pins at SS, most of them hold buffers' inputs on nets that the ECO made (hold17636, fed from port scan_in[63], 0.729 ns) and output buffers driving their ports; the repair sessions time new nets with no wire, so these looked fine there.
+
+A second ECO pass on the routed ECO's own parasitics would see the slew and the hold gaps; the input paths need the tree change above.
+
+The top's own checks on P8 after the ECO with T6 after its ECO are in release.rst.

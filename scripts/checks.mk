@@ -118,10 +118,12 @@ reset-sim:
 # Every own check, one after the other so that no two large sessions meet.
 # Each runs even when an earlier one fails, and the target fails at the end.
 .PHONY: checks
-# Functional IR reads the power of the top's sign-off run; the others can
-# run beside it.
-OWN_CHECKS_BESIDE := scan-chains reset-sim scan-shift vt-share floorplan-targets ir-shift timing-checks
-OWN_CHECKS := $(OWN_CHECKS_BESIDE) ir-func
+# Functional IR reads the power of the top's sign-off run, and the netlist
+# simulations' compiler takes up to 12 GB, which the kernel stopped once beside
+# the top's sign-off; the others can run beside it.
+OWN_CHECKS_BESIDE := scan-chains vt-share floorplan-targets ir-shift timing-checks
+OWN_CHECKS_AFTER := reset-sim scan-shift ir-func
+OWN_CHECKS := $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 
 checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -44,14 +44,14 @@ tile_signoff=$!
 step top_layout make top-final
 wait $tile_signoff
 
-# Our own checks run beside the top's sign-off (two flat timing sessions of
-# about 7 GB each beside its 26 GB), all but functional IR, which reads the
-# power that the top's sign-off writes.
+# Most of our own checks run beside the top's sign-off (two flat timing
+# sessions of about 7 GB each beside its 26 GB); functional IR, which reads
+# the power that the top's sign-off writes, and the netlist simulations follow.
 verdict top_signoff signoff/bc7e.toml -j 8 "${record[@]}" &
 top_signoff=$!
 step own_checks make checks 'OWN_CHECKS=$(OWN_CHECKS_BESIDE)'
 wait $top_signoff
-step own_checks_ir_func make checks 'OWN_CHECKS=ir-func'
+step own_checks_after make checks 'OWN_CHECKS=$(OWN_CHECKS_AFTER)'
 
 echo
 grep -h . "$log_dir"/*.result

@@ -8,15 +8,15 @@ The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 
 ![Tile routed (run T6 after its ECO): 163.7 x 142.6 um, pins on the south edge facing the spine](runs/bc7e_tile_routed.png)
 
-![Top routed (run P8, before its ECO): 704.9 x 365.1 um, the tile placed eight times, the SRAM and keep-out on the spine](runs/bc7e_routed.png)
+![Top routed (run P8 after its ECO): 704.9 x 365.1 um, the tile placed eight times, the SRAM and keep-out on the spine](runs/bc7e_routed.png)
 
 **Status: not signed off.**
 The tile (run T6, rebuilt from synthesis on a new build machine, then its ECO stage) passes every sign-off check but its cell ceiling: setup, hold, slew, clocks, equivalence, the rtl check, gate-level benches, power, IR, DRC and LVS (runs/tile_eco.rst).
 Its synthesis now keeps the RTL's register names, which closed the rtl check (runs/tile_names.rst).
-The top was routed as run P7 on an earlier machine, and its sign-off run there missed setup, hold, slew, clock and one DRC rule by the figures below.
-Its build folder did not move with the checkout, so the top was rebuilt as run P8 on T6's views with the flow changes that P7 and its ECO called for, and routed with no violation (runs/top_route.rst); the release run (`make signoff`) was in the top's ECO stage, before the top's sign-off and our own checks, when these figures were written.
+The top (run P8, on T6's views, after its ECO stage) is routed to GDS with no router violation, and its sign-off passes routing, DRC, LVS, grid, equivalence, the rtl check, gate-level benches, clocks, power, IR, mutants and coverage, but misses setup on input paths in func, hold at FF by up to 26.7 ps, slew on 47 pins, and the levels check, which needs the tile's run to pass (runs/top_route.rst).
+Our own checks pass but flat timing and the clock latency of one tile (runs/release.rst).
 The RTL was frozen at commit 5891ba1 and changed twice since, for reasons from the runs (below).
-The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009) and its sign-off in the release run started at commit 9673e77, the top's from run P7 (commit c3825e6) and its sign-off run, and the bench figures from commit 64808fb.
+The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009), the top's from run P8 and its ECO, and both levels' sign-off and own-check figures from the release run at commit aae3392; the bench figures come from commit 64808fb.
 
 ## Targets and measured results
 
@@ -30,28 +30,28 @@ The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009) and
 | Tile equivalence and gate-level benches | pass | equivalence with synthesis and with the RTL (201 of 44,352 points on random cycles), all 20 gate-level runs pass | T6 sign-off, runs/tile_names.rst |
 | Tile power and IR | IR share at most 0.3% | 38.3 mW (workload, TT), 0.15% (1.06 mV) | T6 sign-off |
 | Tile clock | port registers within 5% or 30 ps of the mean, slew at most 60 ps | latency 346.9 ps at SS, skew 87.0 ps, port registers within 33.4 ps, slew 46.6 ps | T6 sign-off |
-| Top setup at SS | WNS at least 0 | -136.5 ps, 58 endpoints, all from scan_in pins bounded at 1 ns in func | P7 sign-off |
-| Top hold at FF | at least 0 | -18.8 ps, 129 endpoints (func); outputs in shift -46.3 ps | P7 sign-off |
-| Top slew | at most 0.32 ns | 0.672 ns on 305 pins at SS | P7 sign-off |
-| Top clock | port registers within 50 ps, slew at most 60 ps | port skew 62.3 ps at 4 of 648, slew 151.7 ps at TT on 36 pins | P7 sign-off |
-| Top routing, LVS, grid, IR | no overflow, clean | 0 overflow, 0 router violations; lvs, routing, grid, power and ir pass | P7 sign-off |
-| Top DRC | no class of error beyond a stock block's | 154 markers of V7.AUX.1 at the keep-out's north edge | P7 sign-off |
+| Top setup at SS | WNS at least 0 | -115.6 ps, 40 endpoints, all input paths in func: 34 scan_in pins bounded at 1 ns and 6 texel inputs, behind hold buffers for shift | P8 ECO sign-off |
+| Top hold at FF | at least 0 | -10.9 ps, 99 endpoints in func (93 tile results into the stations); -26.7 ps, 63 endpoints in shift and capture (texel and scan_in inputs) | P8 ECO sign-off |
+| Top slew | at most 0.32 ns | 0.729 ns on 47 pins at SS, most on nets that the ECO made | P8 ECO sign-off |
+| Top clock | port registers within 50 ps, slew at most 60 ps | port skew 46.5 ps at SS in func (0 of 648 over), slew 40.7 ps at TT; latency 1,043 ps at SS | P8 ECO sign-off |
+| Top routing, LVS, grid, IR | no overflow, clean | 0 overflow, 0 router violations; lvs, routing, grid, power and ir pass | P8 ECO sign-off |
+| Top DRC | no class of error beyond a stock block's | drc passes (526 of 2,627 windows) | P8 ECO sign-off |
 | Tile cells | planned 26,000 (ceiling 78,000 in sign-off) | 85,608 from synthesis, buffers and ties aside; 96,516 placed | T6 sign-off |
-| Top's own cells | planned 14,000 | 25,072 routed with the tree and 3,455 hold buffers | P7 |
+| Top's own cells | planned 14,000 | 15,372 from synthesis; 26,494 routed with the trees, hold and slew buffers | P8 ECO sign-off, vt_share |
 | Tile size and utilization | nearly square, 58% at start | 163.7 x 142.6 um (1.15:1), 61.7% routed | T6 sign-off |
-| Die | about 2:1, channels at most 12 um | 704.9 x 366.2 um (1.92:1) with a 70 um spine, channels 9.97 to 10.03 um, 5 um at the north and south edges | P7, floorplan targets |
-| Static IR, top share | at most 2.1% at the workload's load | 0.85% (5.9 mV), power 21.5 mW with the tiles' and SRAM's views | P7 sign-off |
+| Die | about 2:1, channels at most 12 um | 704.9 x 365.1 um (1.93:1) with a 70 um spine, channels 9.97 to 10.03 um, 5 um at the north and south edges | P8 ECO, floorplan targets |
+| Static IR, top share | at most 2.1% at the workload's load | 1.13% (7.9 mV), power 327.5 mW with the tiles' and SRAM's views | P8 ECO sign-off |
 | Static IR, tile share | at most 0.3% | 0.15% | T6 sign-off |
-| Shift and functional IR, both levels at 1.25 times | at most 3% per rail | shift 1.45% VDD, 1.37% VSS (worst of four windows); functional 1.55% VDD, 1.40% VSS | P7 top (before its ECO) with T5, own IR checks; maps runs/ir_shift_VDD.png, runs/ir_func_VDD.png |
-| SLVT share | at most 25% of cells | tile 12.3%, top 0.0%, partition 11.9% | T4 and P7, vt_share |
-| Scan chains | at most 300 flops, within one level | 450 chains, longest 272, entry flops 1 (group 0) and 2 (groups 1 to 3), traced on the netlists | T4 and P7, scan-chain description |
-| Shift hold between stagger groups | met at SS and FF | hold into the tiles -10.6 ps at FF in shift (flat), shift-mode outputs -46.3 ps | P7 and T4, flat timing |
-| Flat timing, both levels | met in every mode at SS and FF | func setup -136.5 ps at SS, func hold -33.6 ps at FF, 452 endpoints unchecked in func | P7 and T4, flat timing |
-| Clock insertion, flat | tiles' registers balanced with the top's | clk at SS: top's own mean 1,006.4 ps, tiles' means 967.3 to 1,029.9 ps, 155.9 ps spread over all 122,254 registers (clock latency check passes) | P7 and T4, flat timing |
+| Shift and functional IR, both levels at 1.25 times | at most 3% per rail | shift 1.50% VDD, 1.38% VSS (worst of four windows); functional 1.51% VDD, 1.42% VSS | P8 ECO with T6, own IR checks; maps runs/ir_shift_VDD.png, runs/ir_func_VDD.png |
+| SLVT share | at most 25% of cells | tile 12.3%, top 0.0%, partition 11.9% | T6 and P8 ECO, vt_share |
+| Scan chains | at most 300 flops, within one level | 450 chains, longest 271, entry flops 1 (group 0) and 2 (groups 1 to 3), traced on the netlists | T6 and P8 ECO, scan-chain description |
+| Shift hold between stagger groups | met at SS and FF | hold into the tiles -9.3 ps at FF in shift (flat, mask word into tile S2), out of the tiles -5.2 ps | P8 ECO and T6, flat timing |
+| Flat timing, both levels | met in every mode at SS and FF | func setup -115.6 ps at SS (scan_in) and -89.7 ps into tile S3, func hold -27.8 ps at FF out of the tiles, 452 endpoints unchecked in func | P8 ECO and T6, flat timing |
+| Clock insertion, flat | tiles' registers balanced with the top's | clk at SS: top's own mean 1,003.0 ps, tiles' means 950.3 to 1,050.4 ps, 231.0 ps spread over all 122,222 registers; tile S2 89.0 ps after its station against 80 ps | P8 ECO and T6, clock latency check |
 | Scan load and unload, R2 | every tile holds the shared pattern | all 121,057 scan flops loaded at the same shift, 124,679 scan-out bits unloaded in 547 shifts | P7 and T4 netlists, scan shift simulation |
-| Four-state reset | no control output unknown after reset | none unknown in 120 cycles | P7 and T4 netlists, reset simulation |
+| Four-state reset | no control output unknown after reset | none unknown in 120 cycles | P8 ECO and T6 netlists, reset simulation |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| Mutants | within the bars | tile 29 of 30 and 20 of 20 in control logic | T6 sign-off |
+| Mutants | within the bars | tile 29 of 30 and 20 of 20 in control logic; top 29 of 30 and 19 of 20 | T6 and P8 ECO sign-off |
 
 ## What is closed and what is open
 
@@ -60,17 +60,17 @@ Closed:
 - top and tile testbenches, written from the interface document, all runs passing, coverage 100% at both levels and mutants within the bars;
 - constraints by mode for both levels;
 - the tile T6 routed to GDS with its 54 scan chains stitched and reordered by clock leaf, its clock tree, its ECO and no router violation, and its views for the top written one corner a session; its sign-off passes every check but size;
-- the top routed to GDS (P7) with the tile eight times, its 18 own chains, its group clock trees balanced against the tiles' insertion, and no router violation; its sign-off passed lvs, routing, grid, parasitics, corners, power, ir, equiv, rtl, bench, mutants, coverage, crossings and the structure checks;
-- our own checks written and each seen to fail on a bad input; the scan-chain description, SLVT share, floorplan targets and the four-state reset simulation, the scan shift simulation and clock latency and skew passed on the P7 top with the T4 tile, and shift and functional IR across both levels on the P7 top with the T5 tile;
+- the top P8 routed to GDS with the tile eight times, its own chains, its group clock trees balanced against the tiles' insertion, its ECO stage and no router violation; its sign-off passes routing, DRC, LVS, grid, parasitics, corners, power, IR, equivalence, the rtl check, gate-level benches, clocks, mutants, coverage, crossings and the structure checks;
+- our own checks written and each seen to fail on a bad input; on P8 after its ECO with T6 after its ECO the scan-chain description, the four-state reset simulation, SLVT share, floorplan targets and shift and functional IR across both levels pass, with IR maps of both modes;
 - stage reuse by content, so that `make signoff` resumes over an existing `build/` from a new checkout.
 
 Open (each stands in `signoff/pending` with its figure):
-- the tile is 3.3 times its planned cell count and over its ceiling of 78,000 cells in sign-off (runs/refit_lanes.rst);
-- the top's sign-off figures are still run P7's: setup on the scan_in bound in func, hold at FF and on m_axis outputs in the test modes, slew, clock slew and port skew, and 154 V7 cuts breaking V7.AUX.1 at the keep-out's edges; the flow now repairs the scan_in bound, keeps 20% of the slew limit in hand and leaves out the V7 cuts at the grid step, and the ECO stage repaired the rest in its estimates on P7, but no top has yet been routed with these changes;
-- the top's ECO route step on P7 routed without violation but stopped at its unrouted-net check, which now names the nets and keeps the database;
-- the top's gate-level stagger run failed from one random start with the T4 tile netlist inside, and has not been run with a later tile;
-- flat timing fails on the routed top P7 with the T4 tile (the same misses as sign-off's and hold into the tiles), and the own checks have not been run on T6;
-- `make signoff` ran from commit 9673e77 on the new machine and reused T6 and its ECO, which had been built there from an empty `build/`; its tile sign-off ended OPEN on size alone after 1,622 s, and its top layout had routed P8 to GDS with no router violation and was in its ECO stage when these figures were written (runs/release.rst).
+- the tile is 3.3 times its planned cell count and over its ceiling of 78,000 cells in sign-off (runs/refit_lanes.rst), so the top's levels check cannot pass either;
+- top setup in func on 40 input paths (-115.6 ps at SS): the shift sessions of the ECO pad the input paths for hold against the port registers' insertion down the `shift_ph0` tree, past the func bounds; the remedy is a tree that brings `shift_ph0_out` nearer those registers, not an ECO;
+- top hold at FF (-10.9 ps in func on tile results into the stations, -26.7 ps in shift and capture on texel and scan_in inputs) and slew on 47 pins, mostly on nets that the ECO made, which its repair sessions time without wires; a second ECO pass on the routed ECO's parasitics is the next step;
+- flat timing fails on the same paths and on -89.7 ps of setup into tile S3 at SS, and tile S2's registers arrive 89.0 ps after its station's against 80 ps;
+- the scan shift simulation on the final netlists was stopped for memory beside the top's sign-off in the release run and is being run again (runs/release.rst);
+- `make signoff` has run from commit aae3392 over a `build/` whose tile stages and routed top came from earlier runs of the same targets; it took 7,216 s and ended FAIL on the misses above (runs/release.rst); no run has yet gone from an empty `build/` to the end in one go.
 
 ## RTL freeze
 
