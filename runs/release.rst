@@ -67,7 +67,7 @@ The third run (commit aae3392, ``SIGNOFF_RECORD=1``) followed the route step's f
      - 567
 
 The run took 7,216 s (2 h 0 min).
-After it, the pending rows were renewed from its figures and a run of sign-off's ``slack``, ``electrical``, ``clocks``, ``gatesim`` and ``levels`` checks on the same databases ended ``SIGNOFF PARTIAL`` with slack, electrical and levels open under their new rows and clocks and gatesim passing; the scan shift simulation ran again on its own.
+After it, the pending rows were renewed from its figures and a run of sign-off's ``slack``, ``electrical``, ``clocks``, ``gatesim`` and ``levels`` checks on the same databases ended ``SIGNOFF PARTIAL`` with slack, electrical and levels open under their new rows and clocks and gatesim passing; the scan shift simulation ran again on its own (``make scan-shift``, trace and compile 92 s, simulation 1,551 s) and passed: ``PASS scan shift: 121025 flops loaded and 123811 scan-out bits unloaded in 545 shifts``, 0 errors.
 
 Our own checks on P8 after its ECO with T6 after its ECO:
 

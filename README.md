@@ -14,7 +14,7 @@ The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 The tile (run T6, rebuilt from synthesis on a new build machine, then its ECO stage) passes every sign-off check but its cell ceiling: setup, hold, slew, clocks, equivalence, the rtl check, gate-level benches, power, IR, DRC and LVS (runs/tile_eco.rst).
 Its synthesis now keeps the RTL's register names, which closed the rtl check (runs/tile_names.rst).
 The top (run P8, on T6's views, after its ECO stage) is routed to GDS with no router violation, and its sign-off passes routing, DRC, LVS, grid, equivalence, the rtl check, gate-level benches, clocks, power, IR, mutants and coverage, but misses setup on input paths in func, hold at FF by up to 26.7 ps, slew on 47 pins, and the levels check, which needs the tile's run to pass (runs/top_route.rst).
-Our own checks pass but flat timing and the clock latency of one tile (runs/release.rst).
+Our own checks pass but flat timing and the clock latency of one tile (runs/release.rst; the scan shift simulation ran again on its own after the release run).
 The RTL was frozen at commit 5891ba1 and changed twice since, for reasons from the runs (below).
 The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009), the top's from run P8 and its ECO, and both levels' sign-off and own-check figures from the release run at commit aae3392; the bench figures come from commit 64808fb.
 
@@ -48,7 +48,7 @@ The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009), th
 | Shift hold between stagger groups | met at SS and FF | hold into the tiles -9.3 ps at FF in shift (flat, mask word into tile S2), out of the tiles -5.2 ps | P8 ECO and T6, flat timing |
 | Flat timing, both levels | met in every mode at SS and FF | func setup -115.6 ps at SS (scan_in) and -89.7 ps into tile S3, func hold -27.8 ps at FF out of the tiles, 452 endpoints unchecked in func | P8 ECO and T6, flat timing |
 | Clock insertion, flat | tiles' registers balanced with the top's | clk at SS: top's own mean 1,003.0 ps, tiles' means 950.3 to 1,050.4 ps, 231.0 ps spread over all 122,222 registers; tile S2 89.0 ps after its station against 80 ps | P8 ECO and T6, clock latency check |
-| Scan load and unload, R2 | every tile holds the shared pattern | all 121,057 scan flops loaded at the same shift, 124,679 scan-out bits unloaded in 547 shifts | P7 and T4 netlists, scan shift simulation |
+| Scan load and unload, R2 | every tile holds the shared pattern | all 121,025 scan flops loaded at the same shift, 123,811 scan-out bits unloaded in 545 shifts, 0 errors | P8 ECO and T6 netlists, scan shift simulation |
 | Four-state reset | no control output unknown after reset | none unknown in 120 cycles | P8 ECO and T6 netlists, reset simulation |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | Mutants | within the bars | tile 29 of 30 and 20 of 20 in control logic; top 29 of 30 and 19 of 20 | T6 and P8 ECO sign-off |
@@ -61,7 +61,7 @@ Closed:
 - constraints by mode for both levels;
 - the tile T6 routed to GDS with its 54 scan chains stitched and reordered by clock leaf, its clock tree, its ECO and no router violation, and its views for the top written one corner a session; its sign-off passes every check but size;
 - the top P8 routed to GDS with the tile eight times, its own chains, its group clock trees balanced against the tiles' insertion, its ECO stage and no router violation; its sign-off passes routing, DRC, LVS, grid, parasitics, corners, power, IR, equivalence, the rtl check, gate-level benches, clocks, mutants, coverage, crossings and the structure checks;
-- our own checks written and each seen to fail on a bad input; on P8 after its ECO with T6 after its ECO the scan-chain description, the four-state reset simulation, SLVT share, floorplan targets and shift and functional IR across both levels pass, with IR maps of both modes;
+- our own checks written and each seen to fail on a bad input; on P8 after its ECO with T6 after its ECO the scan-chain description, the four-state reset simulation, the scan shift simulation (run again on its own after the release run), SLVT share, floorplan targets and shift and functional IR across both levels pass, with IR maps of both modes;
 - stage reuse by content, so that `make signoff` resumes over an existing `build/` from a new checkout.
 
 Open (each stands in `signoff/pending` with its figure):
@@ -69,7 +69,6 @@ Open (each stands in `signoff/pending` with its figure):
 - top setup in func on 40 input paths (-115.6 ps at SS): the shift sessions of the ECO pad the input paths for hold against the port registers' insertion down the `shift_ph0` tree, past the func bounds; the remedy is a tree that brings `shift_ph0_out` nearer those registers, not an ECO;
 - top hold at FF (-10.9 ps in func on tile results into the stations, -26.7 ps in shift and capture on texel and scan_in inputs) and slew on 47 pins, mostly on nets that the ECO made, which its repair sessions time without wires; a second ECO pass on the routed ECO's parasitics is the next step;
 - flat timing fails on the same paths and on -89.7 ps of setup into tile S3 at SS, and tile S2's registers arrive 89.0 ps after its station's against 80 ps;
-- the scan shift simulation on the final netlists was stopped for memory beside the top's sign-off in the release run and is being run again (runs/release.rst);
 - `make signoff` has run from commit aae3392 over a `build/` whose tile stages and routed top came from earlier runs of the same targets; it took 7,216 s and ended FAIL on the misses above (runs/release.rst); no run has yet gone from an empty `build/` to the end in one go.
 
 ## RTL freeze
