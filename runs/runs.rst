@@ -206,8 +206,19 @@ Overflow and DRC count stay empty until a level is routed.
      - 0 (router and sign-off's deck)
      - 26,494 besides the tiles
      - 3,952.8
+   * - P8 ECO2 trial
+     - ``bc7e``, a second ECO pass on P8 ECO's routed result and parasitics
+     - 7448531
+     - GDS, sign-off stopped before DRC
+     - -104.5 (103 input paths in func)
+     - -2,842
+     - -14.3 (shift), -9.1 (func)
+     - 0
+     - 0 (router)
+     -
+     -
 
-Runs T4 to P8 ECO: eight threads. T4's, T5's, P7's and P8 ECO's slack, hold and DRC figures are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
+Runs T4 to P8 ECO2: eight threads. T4's, T5's, P7's, P8 ECO's and P8 ECO2's slack, hold and DRC figures are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
 Top trials before P4 ran on the tile with its tree but unrouted, and are in top_clock_tree.rst.
 
-Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P8 and the P8 trial), release.rst (the release runs), tile_names.rst (the register names behind T6's synthesis).
+Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P8, the P8 trial and the P8 ECO2 trial), release.rst (the release runs), tile_names.rst (the register names behind T6's synthesis).

@@ -196,3 +196,33 @@ What the misses come from (counted from sign-off's endpoint tables):
 A second ECO pass on the routed ECO's own parasitics would see the slew and the hold gaps; the input paths need the tree change above.
 
 The top's own checks on P8 after the ECO with T6 after its ECO are in release.rst.
+
+Second ECO pass (P8 ECO2), a trial
+----------------------------------
+
+The second pass (``make top-eco`` at commit 7448531, since taken out) started from the first pass's routed result and its extracted parasitics, so that its sessions see the nets that the first pass made.
+Its first func session began at sign-off's own figures (setup -115.6 ps at SS, hold -10.9 ps at FF), which the first pass's sessions could not see; it buffered 52 nets for slew (36 buffers), sized 54 cells for setup without taking any buffer out, added 302 hold buffers and ended at setup +10.1 ps and hold +5.0 ps in its estimate.
+The slew buffers sped up the input paths, and the shift sessions then began at hold -66.6 ps at SS and added 54 hold buffers, the capture sessions 150.
+The route step took the wiring off 8,474 nets, routed 8,472 of them globally, and routed to no violation in 48 minutes (23,592, 667, 446, 8, 4, 0; 15.5 GB at its peak), with no antenna violation; the pass took 62 minutes in all.
+
+Sign-off of P8 ECO2 (commit 88fc062), stopped after its gate-level and mutant checks, before DRC:
+
+.. code-block:: text
+
+   OPEN  slack        62 of 72 items passed
+           setup/func/SS: -0.10445 ns, scan_in[34] to u_station_3/u_scan_north/entry_q[0][34]; 103 of 12395 endpoints, 2.842 ns in all
+           hold/func/FF: -0.009093 ns, u_station_1/u_mask/index[3] to u_station_0/tile_cfg_mode[8]/SI; 2 of 11944
+           hold/shift/FF: -0.014323 ns, s_axis_tdata[107] to u_distributor.head_data[107]/D; 14 of 12394
+   OPEN  electrical   10 of 19 items passed
+           slew/func/SS: 36 pins over; worst wire17709/A 0.7147 ns (at most 0.32)
+   PASS  clocks, routing, lvs, ir, power, rtl, equiv, mutants, coverage
+   FAIL  gatesim      23 of 24 items passed
+           final/test=stagger: fails from seed2: block 7 expected ae71a03f95cd79e35e4153189145dcb6,
+           got d64fc8e88d6145e6536902947245a406 at 2397.500 ns (blocks 9, 12 and 28 wrong too)
+
+Against the first pass, hold at FF went from 99 to 2 endpoints in func and from 63 to 14 in shift, and slew from 47 pins to 36, but setup went from 40 input paths to 103 (57 texel inputs, 46 scan_in pins), since the test-mode sessions padded the faster input paths again.
+The two passes show the ECO does not converge on the input paths: every setup miss and 12 of the 14 shift hold misses are input ports, where shift hold and the func bounds ask for opposite changes, and the slew misses are again on buffers that the ECO made and timed without wires (wire17709, one of its slew buffers).
+The gate-level stagger run from random start 2 failed on ECO2's netlist at the same block and time as on P7's (block 7 at 2,397.5 ns), and passed on the first pass's; the two netlists differ only in buffers and sizes, so a difference in function is not expected, and the cause (a race in the zero-delay run or a real fault) has not been found.
+
+The first pass's result stays the top's final database, since it passes the gate-level runs and misses setup on fewer paths: the second pass is taken out of the flow again (``make top-eco`` is one pass), its sign-off was stopped, and no third pass was run.
+The input paths need the tree change above, and the sessions need wire estimates for the nets they make.

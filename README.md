@@ -68,6 +68,7 @@ Open (each stands in `signoff/pending` with its figure):
 - the tile is 3.3 times its planned cell count and over its ceiling of 78,000 cells in sign-off (runs/refit_lanes.rst), so the top's levels check cannot pass either;
 - top setup in func on 40 input paths (-115.6 ps at SS): the shift sessions of the ECO pad the input paths for hold against the port registers' insertion down the `shift_ph0` tree, past the func bounds; the remedy is a tree that brings `shift_ph0_out` nearer those registers, not an ECO;
 - top hold at FF (-10.9 ps in func on tile results into the stations, -26.7 ps in shift and capture on texel and scan_in inputs) and slew on 47 pins, mostly on nets that the ECO made, which its repair sessions time without wires; a second ECO pass on the routed ECO's parasitics is the next step;
+- a second ECO pass on the routed ECO's own parasitics (trial P8 ECO2, runs/top_route.rst) cut hold misses at FF to 2 endpoints in func and 14 in shift and slew to 36 pins, but the test-mode sessions padded the faster input paths again (103 setup misses), and the gate-level stagger run from random start 2 failed on its netlist at the same block and time as on P7's, while it passes on P8 ECO's; the pass was taken out of the flow and the cause of the gate-level difference is not found;
 - flat timing fails on the same paths and on -89.7 ps of setup into tile S3 at SS, and tile S2's registers arrive 89.0 ps after its station's against 80 ps;
 - `make signoff` has run from commit aae3392 over a `build/` whose tile stages and routed top came from earlier runs of the same targets; it took 7,216 s and ended FAIL on the misses above (runs/release.rst); no run has yet gone from an empty `build/` to the end in one go.
 
