@@ -82,7 +82,7 @@ Two have been made (commit 64808fb), each with such a reason:
 
 At the tile's 58% starting utilization the floorplan gives a tile of 163.728 x 142.56 um (run T6, whose synthesis keeps the RTL's register names and is 0.4% smaller in area than T5's).
 With the 10 um channels of our floorplan and the 70 um spine that routing needed (review row D6) the die is 704.912 x 365.12 um (257,377 um2); at the 12 um channel limit it would be 714.912 x 379.12 um.
-The routed top P7 was drawn around T5's tile of 163.728 x 143.1 um, on a die of 704.912 x 366.2 um.
+The routed top P8 is drawn around T6's tile on that die; the earlier top P7 was drawn around T5's tile of 163.728 x 143.1 um, on a die of 704.912 x 366.2 um.
 
 ## Using it
 
