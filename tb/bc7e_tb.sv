@@ -279,6 +279,7 @@ module bc7e_tb;
   // reset state
   bit in_reset = 1'b0;
   bit reset_reported = 1'b0;
+  bit first_reset = 1'b1;
   bit ready_after_reset = 1'b0;
   int reset_cycles = 0;
   int since_release = 1000;
@@ -525,7 +526,11 @@ module bc7e_tb;
         reset_cycles = 0;
       end
       reset_cycles++;
-      if ((ready !== 1'b0 || valid !== 1'b0 || done !== 1'b0 || failed !== 1'b0) && !reset_reported) begin
+      // From a random start the reset synchroniser's output can already be
+      // low, and a zero-delay flop clears only on that output's edge or the
+      // next clock edge, so the first reset's first cycle is not judged.
+      if ((ready !== 1'b0 || valid !== 1'b0 || done !== 1'b0 || failed !== 1'b0) && !reset_reported
+          && !(first_reset && reset_cycles == 1)) begin
         fail($sformatf("rst_n is low for %0d cycles but tready=%b m_tvalid=%b bist_done=%b bist_fail=%b",
                        reset_cycles, ready, valid, done, failed));
         reset_reported = 1'b1;
@@ -556,6 +561,7 @@ module bc7e_tb;
 
     if (in_reset) begin
       in_reset = 1'b0;
+      first_reset = 1'b0;
       since_release = 0;
     end
     if (since_release < RESET_QUIET && ready) begin
@@ -736,6 +742,11 @@ module bc7e_tb;
     fork
       startup_resets();
     join_none
+
+    // The stagger run's port clock comes from the design, which from a random
+    // start can fall at time 0 with rst_n still high, and a handshake counted
+    // there never reached the design, so nothing counts before the first reset.
+    wait (rst_n === 1'b0);
 
     forever begin
       port_negedge();
