@@ -32,8 +32,13 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 set_case_analysis 0 [get_ports scan_en]
 
 # The scan data pins carry nothing that the design uses, so they only get a
-# bounded delay.
+# bounded delay. A scan input's path must also carry the delay that shift
+# hold asks for, since the tester may change the pin at the edge on
+# shift_ph0_out (about 110 ps at FF, ten hold buffers, on the routed P8), so
+# its bound is what the shift mode leaves the same path: the 10 ns shift
+# period less the tester's 4 ns. A 1 ns bound left that path no room across
+# the spine. The scan outputs need no such delay and keep 1 ns.
 set static_inputs [get_ports {scan_in[*]}]
-set_max_delay 1000 -ignore_clock_latency -from $static_inputs
+set_max_delay 6000 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
 set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -42,45 +42,74 @@ $(TOP_BUILD)/routed.odb: FORCE
 	$(TOP_FLOW) finish
 	for ext in odb gds v spef sdc; do cp -p $(TOP_RESULTS)/6_final.$$ext $(TOP_BUILD)/routed.$$ext || exit 1; done
 
-# ECO on the routed top (flow/bc7e/eco_repair.tcl, eco_route.tcl): long
-# clock leaves split, slew, setup and hold in func and hold in each test mode at each corner, one
-# session each on the routed parasitics, then the grid at the keep-out and
-# the changed nets rerouted. Its final files are what sign-off and the
-# hand-off read.
+# ECO on the routed top (flow/bc7e/eco_repair.tcl, eco_route.tcl), in two
+# passes of repair sessions, one mode a session, each followed by the route
+# step, the flow's final report and GDS. The final files are what sign-off
+# and the hand-off read.
 TOP_ECO := $(TOP_BUILD)/eco
-TOP_ECO_RESULTS := $(TOP_ECO)/orfs/results/asap7/bc7e/base
+TOP_ECO2 := $(TOP_BUILD)/eco2
+TOP_ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# The port step delays the test-mode edge at shift_ph0_out by four buffers:
+# 46.9 ps at FF and 89.9 ps at SS on routed P8, against output hold of
+# 38.6 ps at FF on m_axis_tdata and input hold of -26.7 ps at FF on
+# s_axis_tdata in capture before (flow/bc7e/eco_ports.tcl).
+TOP_ECO_EDGE_BUFFERS := 4
+TOP_ECO_EDGE_CELL := BUFx4_ASAP7_75t_L
+
 # Slew repair in func shortens scan hops that the test modes then miss hold
 # on, so the test modes' sessions run after each functional one.
 TOP_ECO_TEST_STEPS := shift:slow shift:typical shift:fast capture:slow capture:typical capture:fast
-TOP_ECO_STEPS := clock:typical func:slow+fast $(TOP_ECO_TEST_STEPS) func:typical func:slow+fast $(TOP_ECO_TEST_STEPS)
-TOP_ECO_FLOW := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bc7e/config.mk \
-  WORK_HOME=$(TOP_ECO)/orfs RESULTS_DIR=$(TOP_ECO_RESULTS) NUM_CORES=$(TOP_CORES) TILE_VIEW_DIR=$(TILE_VIEW_DIR) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*"
+TOP_ECO_STEPS := ports:fast clock:typical func:slow+fast $(TOP_ECO_TEST_STEPS) func:typical func:slow+fast $(TOP_ECO_TEST_STEPS)
+
+# The first pass estimates its new nets from the placement, which on P8 left
+# 320 hold misses at FF in func and 129 in shift once they were routed (tile
+# S2's mask inputs, texel inputs, scan inputs). The second pass starts from
+# the first pass's routed result and its extracted parasitics, and its
+# test-mode sessions also put a buffer in front of each hold miss that
+# repair_timing leaves (ECO_MEND).
+TOP_ECO2_STEPS := func:slow+fast $(TOP_ECO_TEST_STEPS) func:typical
+
+# $(call top_eco_flow,folder): the flow in an ECO pass's own folder
+top_eco_flow = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bc7e/config.mk \
+  WORK_HOME=$(1)/orfs RESULTS_DIR=$(1)/orfs/results/asap7/bc7e/base NUM_CORES=$(TOP_CORES) \
+  TILE_VIEW_DIR=$(TILE_VIEW_DIR) DONT_USE_CELLS="$(TOP_ECO_DONT_USE)"
+
+# $(call top_eco_pass,folder,input stem,steps,output stem,mend)
+define top_eco_pass
+	mkdir -p $(1)/orfs/results/asap7/bc7e/base
+	previous=$(2).odb; index=0; \
+	for step in $(3); do \
+	  mode=$${step%%:*}; corners=$$(echo $${step#*:} | tr + ' '); index=$$((index + 1)); \
+	  out=$(1)/$${index}_$${mode}_$$(echo $${step#*:} | tr + _).odb; \
+	  $(call top_eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/bc7e/eco_repair.tcl RUN_LOG_NAME_STEM=eco_$$index \
+	    ECO_MODE=$$mode ECO_CORNERS="$$corners" ECO_IN=$$previous ECO_OUT=$$out \
+	    ECO_ROUTED=$(2).odb ECO_SPEF=$(2).spef ECO_REPORT=$(1)/$${index}_$$mode.rpt ECO_MEND=$(5) \
+	    ECO_EDGE_BUFFERS=$(TOP_ECO_EDGE_BUFFERS) ECO_EDGE_CELL=$(TOP_ECO_EDGE_CELL) \
+	    > /dev/null || exit 1; \
+	  previous=$$out; \
+	done; \
+	cp $$previous $(1)/repaired.odb
+	$(call top_eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/bc7e/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_IN=$(1)/repaired.odb ECO_ROUTED=$(2).odb \
+	  ECO_OUT=$(1)/orfs/results/asap7/bc7e/base/6_1_fill.odb ECO_DRC=$(1)/eco_drc.rpt > /dev/null
+	cp $(2).sdc $(1)/orfs/results/asap7/bc7e/base/6_1_fill.sdc
+	cp $(2).sdc $(1)/orfs/results/asap7/bc7e/base/6_final.sdc
+	$(call top_eco_flow,$(1)) do-6_report do-gds
+	for ext in odb gds v spef sdc; do cp $(1)/orfs/results/asap7/bc7e/base/6_final.$$ext $(4).$$ext || exit 1; done
+endef
+
+TOP_ECO_INPUTS := $(TILE_VIEWS) flow/bc7e/eco_repair.tcl flow/bc7e/eco_route.tcl flow/bc7e/eco_ports.tcl \
+  flow/bc7e/eco_nets.tcl $(wildcard constraints/bc7e/*.sdc) flow/bc7e/config.mk
 
 .PHONY: top-route top-eco
 top-eco: $(TOP_BUILD)/final.odb
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(TILE_VIEWS) flow/bc7e/eco_repair.tcl flow/bc7e/eco_route.tcl \
-  $(wildcard constraints/bc7e/*.sdc) flow/bc7e/config.mk
-	mkdir -p $(TOP_ECO_RESULTS)
-	previous=$(TOP_BUILD)/routed.odb; index=0; \
-	for step in $(TOP_ECO_STEPS); do \
-	  mode=$${step%%:*}; corners=$$(echo $${step#*:} | tr + ' '); index=$$((index + 1)); \
-	  out=$(TOP_ECO)/$${index}_$${mode}_$$(echo $${step#*:} | tr + _).odb; \
-	  $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bc7e/eco_repair.tcl RUN_LOG_NAME_STEM=eco_$$index \
-	    ECO_MODE=$$mode ECO_CORNERS="$$corners" ECO_IN=$$previous ECO_OUT=$$out \
-	    ECO_SPEF=$(TOP_BUILD)/routed.spef ECO_REPORT=$(TOP_ECO)/$${index}_$$mode.rpt \
-	    > /dev/null || exit 1; \
-	  previous=$$out; \
-	done; \
-	cp $$previous $(TOP_ECO)/repaired.odb
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bc7e/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_IN=$(TOP_ECO)/repaired.odb ECO_ROUTED=$(TOP_BUILD)/routed.odb \
-	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_DRC=$(TOP_ECO)/eco_drc.rpt > /dev/null
-	cp $(TOP_BUILD)/routed.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	cp $(TOP_BUILD)/routed.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ECO_FLOW) do-6_report do-gds
-	for ext in odb gds v spef sdc; do cp $(TOP_ECO_RESULTS)/6_final.$$ext $(TOP_BUILD)/final.$$ext || exit 1; done
+$(TOP_BUILD)/eco1.odb: $(TOP_BUILD)/routed.odb $(TOP_ECO_INPUTS)
+	$(call top_eco_pass,$(TOP_ECO),$(TOP_BUILD)/routed,$(TOP_ECO_STEPS),$(TOP_BUILD)/eco1,0)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco1.odb $(TOP_ECO_INPUTS)
+	$(call top_eco_pass,$(TOP_ECO2),$(TOP_BUILD)/eco1,$(TOP_ECO2_STEPS),$(TOP_BUILD)/final,1)
 
 # Routed top and the files that sign-off and the hand-off read
 top-final: top-route

@@ -14,9 +14,15 @@
 # and the sign-off run extracts them again, so this is an estimate for the
 # repair only.
 #
-# ECO_IN, ECO_OUT: databases; ECO_SPEF: the routed top's parasitics;
-# ECO_MODE: func, shift or capture; ECO_CORNERS: slow, typical or fast, one
-# for a test mode; ECO_REPORT: the slack report to write.
+# Nets that the SPEF does not name (those that earlier sessions made, and
+# those that the port step rebuilt) get wires estimated from the placement,
+# and so do the nets that this session's repairs make or change.
+#
+# ECO_IN, ECO_OUT: databases; ECO_ROUTED: the routed top, ECO_SPEF: its
+# parasitics;
+# ECO_MODE: func, shift or capture, or clock or ports for the first steps;
+# ECO_CORNERS: slow, typical or fast, one for a test mode; ECO_REPORT: the
+# slack report to write.
 
 set mode $::env(ECO_MODE)
 set corners $::env(ECO_CORNERS)
@@ -26,6 +32,12 @@ set action repair
 if {$mode eq "clock"} {
   set mode func
   set action clock
+}
+# ECO_MODE ports: the port paths' hold buffers out and the pin's edge later
+# in the test modes (flow/bc7e/eco_ports.tcl), timed in shift.
+if {$mode eq "ports"} {
+  set mode shift
+  set action ports
 }
 if {$mode ne "func" && [llength $corners] != 1} {
   utl::error FLW 953 "A test mode's session takes one corner, not $corners."
@@ -43,15 +55,64 @@ foreach corner $corners {
 }
 read_db $::env(ECO_IN)
 
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
+if {$action eq "ports"} {
+  source $::env(BC7E_FLOW)/eco_ports.tcl
+  set holds [port_hold_buffers {s_axis_tdata* s_axis_tuser s_axis_tvalid m_axis_tready scan_in*}]
+  set taken 0
+  foreach inst $holds {
+    if {[take_out_buffer $inst] ne ""} { incr taken }
+  }
+  utl::info FLW 974 "$taken of [llength $holds] hold buffers on the input ports' paths taken out."
+  delay_pin_edge $::env(ECO_EDGE_BUFFERS) $::env(ECO_EDGE_CELL)
 }
+
+# Parasitics
+# Nets that still have the pins, places and cells they were routed with take
+# the routed SPEF's wiring; every other net gets a wire estimated from the
+# placement, with the layers' RC. Reading a SPEF drops every estimate made
+# before it, and a single net can be estimated only once a whole estimate
+# has run (the per-net call crashed before that), so the whole placement is
+# estimated, the SPEF read over it, and the changed nets estimated again one
+# by one. A net that kept its name, such as a port's net behind a new hold
+# buffer, would otherwise keep its old wiring or none. The repairs estimate
+# the nets that they change, but from where they first put a new cell, so the
+# parasitics are read again after each detailed placement: in the first
+# sessions of this kind a texel input's hold buffer and its port's net had
+# no wire after detailed placement, and the next session found that input
+# 100 ps short of hold again.
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(BC7E_FLOW)/eco_nets.tcl
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $::env(ECO_ROUTED)
+set routed_block [[$routed_db getChip] getBlock]
+proc refresh_parasitics {corners} {
+  global routed_block
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  est::set_parasitics_src placement
+  set count 0
+  foreach net [changed_nets [ord::get_db_block] $routed_block] {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      utl::error FLW 976 "Changed net [$net getName] not found by the timer."
+    }
+    est::estimate_parasitic_net $sta_net
+    incr count
+  }
+  utl::info FLW 977 "$count changed nets estimated from the placement, the others from the routed SPEF."
+}
+refresh_parasitics $corners
 
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(BC7E_CONSTRAINTS)/bc7e.sdc
 read_sdc $::env(BC7E_CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
+# Estimated clock nets take the clock layer's RC only once the clocks exist,
+# and the port budgets need parasitics when they are read, so once more.
+refresh_parasitics $corners
 
 # scan_en at the clock gates
 # With scan_en held at 1, this session's timer takes the clock gates' CLK to
@@ -93,9 +154,6 @@ if {$mode ne "func"} {
   utl::info FLW 951 "scan_en held at [llength $pins] pins, clock gates left free, [llength $d_pins] D pins without hold in this session."
 }
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Each session also knows the layers' RC, for the wires of the cells it adds.
-source $::env(LAYER_PARASITICS_FILE)
 
 proc slack_line {label corners} {
   set line "$label:"
@@ -199,11 +257,23 @@ proc split_leaves {limit} {
   utl::info FLW 957 "$split clock leaves split, $moved registers on a new or moved leaf buffer."
 }
 
+if {$action eq "ports"} {
+  detailed_placement
+  check_placement -verbose
+  refresh_parasitics $corners
+  utl::info FLW 975 [format "Pin edge at %.1f ps in shift at the %s corner." [pin_edge] $corners]
+  slack_line "ports" $corners
+  report_checks -path_delay min -group_path_count 5 -format end > $::env(ECO_REPORT)
+  write_db $::env(ECO_OUT)
+  exit
+}
+
 if {$action eq "clock"} {
   # 50 ps at the typical corner leaves room under the 60 ps limit.
   split_leaves 50
   detailed_placement
   check_placement -verbose
+  refresh_parasitics $corners
   slack_line "clock leaves split" $corners
   report_checks -path_delay max -group_path_count 5 -format end > $::env(ECO_REPORT)
   write_db $::env(ECO_OUT)
@@ -218,7 +288,58 @@ if {"slow" in $corners && [llength $corners] > 1} {
 }
 repair_timing -hold -hold_margin 5 -setup_margin 5 -skip_pin_swap -skip_gate_cloning
 detailed_placement
+refresh_parasitics $corners
+slack_line "$mode placed" $corners
+# A second round on the placed cells' parasitics
+if {"slow" in $corners && [llength $corners] > 1} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+}
+repair_timing -hold -hold_margin 5 -setup_margin 5 -skip_pin_swap -skip_gate_cloning
+detailed_placement
 check_placement -verbose
+refresh_parasitics $corners
+
+# Hold misses that repair_timing leaves
+# It found and left a scan input's hop into station 0's first return
+# register (-19.1 ps at FF in shift) in both rounds, and insert_buffer
+# crashed on that pin, so a buffer goes in front of each such pin by hand,
+# up to four times. Only the test modes, whose setup is microseconds long,
+# and only in the second pass (ECO_MEND), on routed parasitics.
+proc mend_hold {corners cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      lappend pins [get_full_name [$end pin]]
+    }
+    if {![llength $pins]} break
+    foreach name [lsort -unique $pins] {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      set index "[file tail [file rootname $::env(ECO_OUT)]]_[incr ::hold_mended]"
+      set buffer [odb::dbInst_create $block $master hold_mend_$index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block hold_mend_net_$index]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $iterm connect $output
+    }
+    utl::info FLW 978 "[llength $pins] hold misses left by the repair, each behind a $cell."
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    refresh_parasitics $corners
+  }
+}
+if {$mode ne "func" && $::env(ECO_MEND)} {
+  set ::hold_mended 0
+  mend_hold $corners BUFx2_ASAP7_75t_R
+}
 slack_line "$mode after" $corners
 
 report_checks -path_delay max -group_path_count 5 -format end > $::env(ECO_REPORT)

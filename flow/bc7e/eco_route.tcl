@@ -20,24 +20,8 @@ set routed_db [odb::dbDatabase_create]
 odb::read_db $routed_db $::env(ECO_ROUTED)
 set routed [[$routed_db getChip] getBlock]
 
-proc net_pins {net} {
-  set entries {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[[$inst getMaster] getName]"
-  }
-  return [lsort $entries]
-}
-
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set old [$routed findNet [$net getName]]
-  if {$old eq "NULL" || [net_pins $old] ne [net_pins $net]} {
-    lappend changed $net
-  }
-}
+source $::env(BC7E_FLOW)/eco_nets.tcl
+set changed [changed_nets $block $routed]
 
 set micron [$block getDbUnitsPerMicron]
 set bin [expr {2 * $micron}]

@@ -51,5 +51,5 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # In func the scan data pins only have the bounded delay that the func
 # constraints give them. That bound carries no clock, so the flow repairs it.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 6000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
