@@ -67,7 +67,7 @@ Rows R1 to R5 come from the first review of the plan, rows S1 to S3 from a secon
    * - D3
      - The top's registers are clocked about 1 ns after the divider, because group 0's tree is balanced against the tiles' own insertion, while ``shift_ph0_out`` came straight from the divider. With the scan pins' minimum of 0, every scan input and every port input in the test modes missed hold by up to 709 ps.
      - high
-     - In the test modes the pin takes its phase back from group 0's clock through a second clock mux, and the flow places that tap so that the pin's edge falls 0 to 40 ps after the registers' mean. The second reading found that the new mux gives a false edge of about 1 ns on the pin when ``scan_mode`` changes while ``clk`` is stopped high, so ``scan_mode`` changes with ``clk`` stopped low and ``test_rst_n`` low (interface, test pins).
+     - In the test modes the pin takes its phase back from group 0's clock through a second clock mux, and the flow places that tap so that the pin's edge falls 0 to 40 ps after the registers' mean. After routing, the ECO delays the test-mode edge by four buffers more, since sign-off's timer credits the common clock path only up to the group clock mux. The second reading found that the new mux gives a false edge of about 1 ns on the pin when ``scan_mode`` changes while ``clk`` is stopped high, so ``scan_mode`` changes with ``clk`` stopped low and ``test_rst_n`` low (interface, test pins).
      - sign-off timing in ``shift`` and ``capture``; top bench (the divider checks at the pin)
    * - D4
      - The distributor's head and skid clock gates and the collector's skid clock gate took their enables from ``s_axis_tvalid`` or ``m_axis_tready``. A gate enable must settle before the gate's own clock, a subtree ahead of the registers, so after the port budget these paths missed setup by 180 to 186 ps.

@@ -381,6 +381,8 @@ The builder delays group 0's registers until they match the tiles' own insertion
      - the pin's edge falls between 40 ps before and 100 ps after the register mean, aiming at 30 ps after
 
 The last row follows from the scan pins' budgets, whose minimum is 0 both ways: outputs launched at the register mean reach their pins about 110 ps later, and inputs reach their entry flops about 60 ps after the pin.
+After routing, the ECO delays the pin's test-mode edge by four more buffers (about 50 ps at FF and 90 ps at SS), because sign-off credits the common clock path of the pin and the port registers only up to group 0's clock mux.
+The derates on the rest of the tree then asked more hold delay of the inputs than their func budgets allowed, while the outputs had room.
 In the test modes each group's mux passes its shift phase into the same tree, so the stagger groups keep the balance of ``func`` a quarter period apart.
 
 Power and IR budget

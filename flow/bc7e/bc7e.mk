@@ -67,8 +67,10 @@ TOP_ECO_STEPS := ports:fast clock:typical func:slow+fast $(TOP_ECO_TEST_STEPS) f
 # S2's mask inputs, texel inputs, scan inputs). The second pass starts from
 # the first pass's routed result and its extracted parasitics, and its
 # test-mode sessions also put a buffer in front of each hold miss that
-# repair_timing leaves (ECO_MEND).
-TOP_ECO2_STEPS := func:slow+fast $(TOP_ECO_TEST_STEPS) func:typical
+# repair_timing leaves (ECO_MEND). On the flow's final database repair_design
+# stopped with EST-0104 (inconsistent parasitics state), and on one that a
+# session had written it did not, so the clock step goes first.
+TOP_ECO2_STEPS := clock:typical func:slow+fast $(TOP_ECO_TEST_STEPS) func:typical
 
 # $(call top_eco_flow,folder): the flow in an ECO pass's own folder
 top_eco_flow = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bc7e/config.mk \
