@@ -25,3 +25,22 @@ proc changed_nets {block routed} {
   }
   return $changed
 }
+
+# Port nets
+# The written Verilog joins a port to the net of the port's own name, so a
+# port net that the port step rebuilt under a new name left 243 input ports
+# unread and as many hold buffers undriven in the netlist, while the layout
+# was right. Each such net takes its port's name.
+proc name_port_nets {block} {
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq [$bterm getName]} continue
+    if {[$block findNet [$bterm getName]] ne "NULL"} {
+      utl::error FLW 979 "Port [$bterm getName] is on net [$net getName], and another net has its name."
+    }
+    $net rename [$bterm getName]
+    incr renamed
+  }
+  utl::info FLW 980 "$renamed port nets renamed after their ports."
+}

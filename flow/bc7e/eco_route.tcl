@@ -146,4 +146,6 @@ if {[llength $unrouted]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+source $::env(BC7E_FLOW)/eco_nets.tcl
+name_port_nets $block
 write_db $::env(ECO_OUT)
