@@ -226,3 +226,53 @@ The gate-level stagger run from random start 2 failed on ECO2's netlist at the s
 
 The first pass's result stays the top's final database, since it passes the gate-level runs and misses setup on fewer paths: the second pass is taken out of the flow again (``make top-eco`` is one pass), its sign-off was stopped, and no third pass was run.
 The input paths need the tree change above, and the sessions need wire estimates for the nets they make.
+
+Third ECO of P8: the test-mode edge, the port paths and the estimates (P8 ECO3)
+-------------------------------------------------------------------------------
+
+Timing sessions of our own on P8 ECO's routed database (the flow's SPEF, one mode and corner a session) gave sign-off's figures to the tenth of a picosecond and showed why the input paths could not close.
+The timer credits the common clock path of ``shift_ph0_out`` and a port register only up to group 0's clock mux (``clock reconvergence pessimism -21.0`` at FF), so the 5% derates on the remaining 0.4 to 0.5 ns of tree on each side count in full.
+A texel input needed about 120 ps of delay at FF in capture, which the hold buffers gave it at about four times that cost at SS in func, while the outputs had room:
+
+.. code-block:: text
+
+   P8 ECO, worst slack by port (ps)   func setup SS   shift hold FF   capture hold FF
+   s_axis_tdata[*]                         -76.4              -             -26.7
+   scan_in[*]                             -115.6          -26.0             -26.0
+   m_axis_tdata[*]                         332.8           38.6              38.6
+   scan_out[*]                             245.5           51.3              51.3
+
+The ECO stage now starts with a port step (flow/bc7e/eco_ports.tcl): it takes the 1,546 hold buffers off the input ports' paths and puts four BUFx4 cells in front of the pin mux's test input, which moves the pin's test-mode edge 46.9 ps later at FF and 89.9 ps at SS and leaves func alone.
+The scan inputs' func bound went from 1 ns to the 6 ns that the shift mode leaves the same paths, since these paths must carry the shift hold delay across the spine (constraints/bc7e/func.sdc).
+
+Two faults of the repair sessions' parasitics came to light on the way:
+
+- reading a SPEF drops every estimate made before it, so nets that the routed SPEF did not hold had no wire at all, and a net that kept its name but not its pins (a port's net behind a new hold buffer) kept its old wiring; a session then saw a texel input 100 ps short of hold that the session before it had repaired;
+- the repairs estimate a new cell's nets where they first put it, and detailed placement can move it tens of microns (a texel hold buffer 70 um from its port).
+
+Each session now estimates the whole placement, reads the routed SPEF over it, and estimates again every net whose pins, places or cells differ from the routed database (``est::estimate_parasitic_net``, which crashed until a whole estimate had run once), and does so again after each detailed placement.
+Consecutive sessions then agree: a func session that ended at +13.7 ps setup and +5.1 ps hold at SS began the next at the same figures.
+
+The first pass (the same 17 sessions as before, with the port step first) routed 11,908 nets to no violation (25,375, 763, 436, 4, 4, 0) in a 75-minute pass.
+Timed on its own extraction by our sessions, it closed the input paths in func but left hold misses that the placement estimates had hidden:
+
+.. code-block:: text
+
+   P8 ECO3 pass 1 (ps)        func setup SS   func hold FF   shift hold FF   capture hold FF
+   s_axis_tdata[*]                  +26.8          -18.8               -            +1.6
+   scan_in[*]                      +5102.5              -           -43.3           -43.3
+   m_axis_tdata[*]                 +320.5          +58.8            +7.1            +7.1
+   scan_out[*]                     +256.4               -            +9.0            +9.0
+   worst, all endpoints              -5.3 (1)    -19.1 (320)     -43.3 (129)     -43.3 (146)
+
+The func hold misses (and 39 at SS, down to -30.4 ps) are tile S2's mask inputs and texel inputs into the distributor's skid registers; the test-mode ones are scan inputs into station 0.
+A second pass therefore starts from the first pass's routed result and its extracted parasitics (``make top-eco`` runs both), with the clock step first, since repair_design stopped with ``EST-0104`` (inconsistent parasitics state) on the flow's final database and not on one that a session had written.
+Its test-mode sessions also put a BUFx2 in front of each hold miss that repair_timing leaves: it found and kept a scan input's hop into station 0's first return register (-19.1 ps at FF in shift) in every round, and insert_buffer crashed on that pin.
+
+The second pass began at sign-off-like figures (func setup -5.3 ps and hold -31.6 ps at SS, hold -20.4 ps at FF), buffered 57 nets for slew, added 197 hold buffers in func and ended every session at or above 0 in its estimate (func hold +3.0 ps at FF, shift +2.9 ps at TT); the hand-placed buffers went in front of five pins in all.
+It routed 7,856 nets to no violation (22,745, 753, 461, 3, 2, 2, 0) and no antenna violation, in a 68-minute pass.
+
+The first sign-off of this result stopped after 18 minutes: structure, equivalence, the rtl check and 12 of 24 gate-level runs failed, with 243 input ports unread and 243 hold buffers undriven in the netlist, while LVS passed on the layout.
+The port step had rebuilt each texel input's net under a new name, and the written Verilog joins a port only to the net of the port's own name.
+The route step now renames every port's net after its port before it writes the database; the same rename was applied to the second pass's routed database (243 nets), and the flow's final report and GDS were written again from it (10 minutes).
+The first pass's database (the second pass's input) keeps the new names, which only its netlist would show.
