@@ -217,8 +217,30 @@ Overflow and DRC count stay empty until a level is routed.
      - 0 (router)
      -
      -
+   * - P8 ECO3 pass 1
+     - ``bc7e``, P8 with the port step and the estimated sessions
+     - 93a370d
+     - GDS, our own timing sessions on the flow's extraction
+     - -5.3 (1 endpoint)
+     -
+     - -43.3 (shift), -19.1 (func)
+     - 0
+     - 0 (router)
+     -
+     -
+   * - P8 ECO3
+     - ``bc7e``, second ECO pass on pass 1's routed result and parasitics
+     - eeb0deb
+     - GDS, sign-off
+     - met
+     - 0
+     - -24.7 at SS (func), -16.9 at SS (shift outputs)
+     - 0
+     - 0 (router)
+     -
+     -
 
-Runs T4 to P8 ECO2: eight threads. T4's, T5's, P7's, P8 ECO's and P8 ECO2's slack, hold and DRC figures are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
+Runs T4 to P8 ECO3: eight threads. T4's, T5's, P7's, P8 ECO's, P8 ECO2's and P8 ECO3's slack, hold and DRC figures are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
 Top trials before P4 ran on the tile with its tree but unrouted, and are in top_clock_tree.rst.
 
-Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P8, the P8 trial and the P8 ECO2 trial), release.rst (the release runs), tile_names.rst (the register names behind T6's synthesis).
+Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P8, the P8 trial, the P8 ECO2 trial and P8 ECO3), release.rst (the release runs), tile_names.rst (the register names behind T6's synthesis).

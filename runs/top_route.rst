@@ -276,3 +276,34 @@ The first sign-off of this result stopped after 18 minutes: structure, equivalen
 The port step had rebuilt each texel input's net under a new name, and the written Verilog joins a port only to the net of the port's own name.
 The route step now renames every port's net after its port before it writes the database; the same rename was applied to the second pass's routed database (243 nets), and the flow's final report and GDS were written again from it (10 minutes).
 The first pass's database (the second pass's input) keeps the new names, which only its netlist would show.
+
+Sign-off of P8 ECO3 (commit eeb0deb; DRC and the verdict line follow below when the run ends):
+
+.. code-block:: text
+
+   OPEN  slack        61 of 72 items passed (setup met in every mode and corner)
+           hold/func/SS: -0.024721 ns, s_axis_tdata[246] to u_distributor.skid_data[246]; 9 of 11944 endpoints
+           hold/func/FF: -0.008409 ns, s_axis_tdata[107] to u_distributor.head_data[107]; 13 of 11944
+           output_hold/shift/SS: -0.016887 ns, station 2's scan_out[18] to scan_out[342]; 6 of 580
+           hold/shift/FF: -0.007925 ns, scan_in[34] to station 0's entry_q[0][34]; 2 of 12394
+   OPEN  electrical   10 of 19 items passed
+           slew/func/SS: 48 pins over; worst wire18433/A 0.7872 ns (at most 0.32)
+   FAIL  clocks       port_skew/func/SS/clk: 0.052798 ns (at most 0.05), 2 of 648 port registers
+   PASS  structure, equiv, rtl, bench, gatesim (24 of 24), power, ir, lvs, routing, mutants, coverage,
+         grid, parasitics, corners, crossings, sdc, constrained, exceptions, macros, placement, size
+
+Against P8 ECO, setup went from 40 failing input paths (-115.6 ps) to none, hold from 99 and 63 endpoints at FF to 13 and 2 (with 9 in func and 6 outputs at SS), and the gate-level stagger run passes with the bench's fix (commit 114ab19).
+The slew misses are now almost all scan inputs: their pins lie on the south edge under the south tiles, and the first buffer of each stands at the spine, 149 um up, driven by the port's own driver (``scan_in[63]`` to ``wire18433``).
+Pins under the channels, or buffers in the south edge channel, are the remedy; the ECO cannot place a buffer over a tile.
+
+Our own checks on P8 ECO3 with T6: scan-chain description, SLVT share, floorplan targets and shift IR pass; flat timing and the clock latency check fail:
+
+.. code-block:: text
+
+   mode     corner    setup     into   out of     hold     into   out of   failing unchecked minutes
+   func     slow      -65.6    -65.6    386.0    -36.9      7.5    -16.5      1/38       452    10.8
+   func     fast      223.1    368.1    646.7    -18.6      7.4    -18.6     0/367       452    11.3
+   shift    slow      532.5   1098.4   1832.8    -16.9     46.3     30.4       0/6         2     7.0
+   shift    fast      675.0   1538.1   2033.4     -7.9      7.4      0.1       0/3         2     7.2
+
+   FAIL top func slow: u_tile_s2 mean arrival +94.4 ps from station 2 (pin 741.9 + tile 346.9), limit 80

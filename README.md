@@ -8,15 +8,15 @@ The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 
 ![Tile routed (run T6 after its ECO): 163.7 x 142.6 um, pins on the south edge facing the spine](runs/bc7e_tile_routed.png)
 
-![Top routed (run P8 after its ECO): 704.9 x 365.1 um, the tile placed eight times, the SRAM and keep-out on the spine](runs/bc7e_routed.png)
+![Top routed (run P8 after its third ECO): 704.9 x 365.1 um, the tile placed eight times, the SRAM and keep-out on the spine](runs/bc7e_routed.png)
 
 **Status: not signed off.**
 The tile (run T6, rebuilt from synthesis on a new build machine, then its ECO stage) passes every sign-off check but its cell ceiling: setup, hold, slew, clocks, equivalence, the rtl check, gate-level benches, power, IR, DRC and LVS (runs/tile_eco.rst).
 Its synthesis now keeps the RTL's register names, which closed the rtl check (runs/tile_names.rst).
-The top (run P8, on T6's views, after its ECO stage) is routed to GDS with no router violation, and its sign-off passes routing, DRC, LVS, grid, equivalence, the rtl check, gate-level benches, clocks, power, IR, mutants and coverage, but misses setup on input paths in func, hold at FF by up to 26.7 ps, slew on 47 pins, and the levels check, which needs the tile's run to pass (runs/top_route.rst).
-Our own checks pass but flat timing and the clock latency of one tile (runs/release.rst; the scan shift simulation ran again on its own after the release run).
+The top (run P8, on T6's views, after its third ECO stage, P8 ECO3) is routed to GDS with no router violation, and its sign-off meets setup in every mode and corner and passes routing, LVS, grid, equivalence, the rtl check, all 24 gate-level runs, power, IR, mutants and coverage, but misses hold by up to 24.7 ps on 24 endpoints, slew on 48 pins (the south scan inputs' first wires), port skew by 2.8 ps, and the levels check, which needs the tile's run to pass (runs/top_route.rst).
+Our own checks on P8 ECO3 are in runs/top_route.rst; the earlier ones on P8 ECO in runs/release.rst.
 The RTL was frozen at commit 5891ba1 and changed twice since, for reasons from the runs (below).
-The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009), the top's from run P8 and its ECO, and both levels' sign-off and own-check figures from the release run at commit aae3392; the bench figures come from commit 64808fb.
+The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009) and its sign-off in the release run at commit aae3392; the top's come from run P8 (release run at aae3392) after the ECO of commits 93a370d to eeb0deb and its sign-off at commit eeb0deb; the bench figures come from commit 64808fb, and the top bench changed at 114ab19 (first reset awaited).
 
 ## Targets and measured results
 
@@ -30,10 +30,10 @@ The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009), th
 | Tile equivalence and gate-level benches | pass | equivalence with synthesis and with the RTL (201 of 44,352 points on random cycles), all 20 gate-level runs pass | T6 sign-off, runs/tile_names.rst |
 | Tile power and IR | IR share at most 0.3% | 38.3 mW (workload, TT), 0.15% (1.06 mV) | T6 sign-off |
 | Tile clock | port registers within 5% or 30 ps of the mean, slew at most 60 ps | latency 346.9 ps at SS, skew 87.0 ps, port registers within 33.4 ps, slew 46.6 ps | T6 sign-off |
-| Top setup at SS | WNS at least 0 | -115.6 ps, 40 endpoints, all input paths in func: 34 scan_in pins bounded at 1 ns and 6 texel inputs, behind hold buffers for shift | P8 ECO sign-off |
-| Top hold at FF | at least 0 | -10.9 ps, 99 endpoints in func (93 tile results into the stations); -26.7 ps, 63 endpoints in shift and capture (texel and scan_in inputs) | P8 ECO sign-off |
-| Top slew | at most 0.32 ns | 0.729 ns on 47 pins at SS, most on nets that the ECO made | P8 ECO sign-off |
-| Top clock | port registers within 50 ps, slew at most 60 ps | port skew 46.5 ps at SS in func (0 of 648 over), slew 40.7 ps at TT; latency 1,043 ps at SS | P8 ECO sign-off |
+| Top setup at SS | WNS at least 0 | met in every mode and corner | P8 ECO3 sign-off |
+| Top hold, every corner | at least 0 | func -24.7 ps at SS (9 endpoints) and -8.4 ps at FF (13), texel inputs; shift and capture outputs -16.9 ps at SS (6, scan_out) and -6.8 ps at FF (1), inputs -7.9 ps at FF (2, scan_in) | P8 ECO3 sign-off |
+| Top slew | at most 0.32 ns | 0.787 ns on 48 pins at SS, most of them the south scan inputs' first buffers 149 um from their pins | P8 ECO3 sign-off |
+| Top clock | port registers within 50 ps, slew at most 60 ps | port skew 52.8 ps at SS in func (2 of 648 over); 46.5 ps after the first ECO | P8 ECO3 sign-off |
 | Top routing, LVS, grid, IR | no overflow, clean | 0 overflow, 0 router violations; lvs, routing, grid, power and ir pass | P8 ECO sign-off |
 | Top DRC | no class of error beyond a stock block's | drc passes (526 of 2,627 windows) | P8 ECO sign-off |
 | Tile cells | planned 26,000 (ceiling 78,000 in sign-off) | 85,608 from synthesis, buffers and ties aside; 96,516 placed | T6 sign-off |
@@ -45,9 +45,9 @@ The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009), th
 | Shift and functional IR, both levels at 1.25 times | at most 3% per rail | shift 1.50% VDD, 1.38% VSS (worst of four windows); functional 1.51% VDD, 1.42% VSS | P8 ECO with T6, own IR checks; maps runs/ir_shift_VDD.png, runs/ir_func_VDD.png |
 | SLVT share | at most 25% of cells | tile 12.3%, top 0.0%, partition 11.9% | T6 and P8 ECO, vt_share |
 | Scan chains | at most 300 flops, within one level | 450 chains, longest 271, entry flops 1 (group 0) and 2 (groups 1 to 3), traced on the netlists | T6 and P8 ECO, scan-chain description |
-| Shift hold between stagger groups | met at SS and FF | hold into the tiles -9.3 ps at FF in shift (flat, mask word into tile S2), out of the tiles -5.2 ps | P8 ECO and T6, flat timing |
-| Flat timing, both levels | met in every mode at SS and FF | func setup -115.6 ps at SS (scan_in) and -89.7 ps into tile S3, func hold -27.8 ps at FF out of the tiles, 452 endpoints unchecked in func | P8 ECO and T6, flat timing |
-| Clock insertion, flat | tiles' registers balanced with the top's | clk at SS: top's own mean 1,003.0 ps, tiles' means 950.3 to 1,050.4 ps, 231.0 ps spread over all 122,222 registers; tile S2 89.0 ps after its station against 80 ps | P8 ECO and T6, clock latency check |
+| Shift hold between stagger groups | met at SS and FF | into the tiles +7.4 ps at FF and +46.3 ps at SS, out of them +0.1 ps at FF (flat) | P8 ECO3 and T6, flat timing |
+| Flat timing, both levels | met in every mode at SS and FF | func setup -65.6 ps at SS into tile N2 (1 endpoint), func hold -36.9 ps at SS (texel input) and -18.6 ps at FF out of the tiles, test-mode hold -16.9 ps at SS and -7.9 ps at FF, 452 endpoints unchecked in func | P8 ECO3 and T6, flat timing |
+| Clock insertion, flat | tiles' registers balanced with the top's | tile S2 94.4 ps after its station at SS against 80 ps, the other seven within it | P8 ECO3 and T6, clock latency check |
 | Scan load and unload, R2 | every tile holds the shared pattern | all 121,025 scan flops loaded at the same shift, 123,811 scan-out bits unloaded in 545 shifts, 0 errors | P8 ECO and T6 netlists, scan shift simulation |
 | Four-state reset | no control output unknown after reset | none unknown in 120 cycles | P8 ECO and T6 netlists, reset simulation |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
@@ -66,10 +66,9 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - the tile is 3.3 times its planned cell count and over its ceiling of 78,000 cells in sign-off (runs/refit_lanes.rst), so the top's levels check cannot pass either;
-- top setup in func on 40 input paths (-115.6 ps at SS): the shift sessions of the ECO pad the input paths for hold against the port registers' insertion down the `shift_ph0` tree, past the func bounds; the remedy is a tree that brings `shift_ph0_out` nearer those registers, not an ECO;
-- top hold at FF (-10.9 ps in func on tile results into the stations, -26.7 ps in shift and capture on texel and scan_in inputs) and slew on 47 pins, mostly on nets that the ECO made, which its repair sessions time without wires; a second ECO pass on the routed ECO's parasitics is the next step;
-- a second ECO pass on the routed ECO's own parasitics (trial P8 ECO2, runs/top_route.rst) cut hold misses at FF to 2 endpoints in func and 14 in shift and slew to 36 pins, but the test-mode sessions padded the faster input paths again (103 setup misses), and the gate-level stagger run from random start 2 failed on its netlist at the same block and time as on P7's, while it passes on P8 ECO's; the pass was taken out of the flow and the cause of the gate-level difference is not found;
-- flat timing fails on the same paths and on -89.7 ps of setup into tile S3 at SS, and tile S2's registers arrive 89.0 ps after its station's against 80 ps;
+- top hold, slew and port skew after the third ECO (P8 ECO3): hold misses of up to 24.7 ps on 24 endpoints (texel inputs in func, scan outputs and two scan inputs in the test modes), which the repair sessions' placement estimates put on the right side of zero; slew on 48 pins, most of them scan inputs whose pins on the south edge sit under the south tiles, so their first buffer stands 149 um away at the spine; port skew 52.8 ps against 50 ps on 2 registers;
+- the top's clock reaches its registers about 1 ns after the clock pin, and sign-off credits the common path of `shift_ph0_out` and the port registers only up to the group clock mux, so the port paths lose the 5% derates on the rest; the ECO's later test-mode edge and the scan inputs' 6 ns func bound (the shift mode's own budget) closed setup, and a tree with less insertion is the lasting remedy;
+- flat timing on P8 ECO3 with T6 finds the same hold misses and -65.6 ps of setup at SS into tile N2 (one endpoint) that the tile's view does not show, and tile S2's registers arrive 94.4 ps after its station's against 80 ps;
 - `make signoff` has run from commit aae3392 over a `build/` whose tile stages and routed top came from earlier runs of the same targets; it took 7,216 s and ended FAIL on the misses above (runs/release.rst); no run has yet gone from an empty `build/` to the end in one go.
 
 ## RTL freeze
