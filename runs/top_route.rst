@@ -277,7 +277,7 @@ The port step had rebuilt each texel input's net under a new name, and the writt
 The route step now renames every port's net after its port before it writes the database; the same rename was applied to the second pass's routed database (243 nets), and the flow's final report and GDS were written again from it (10 minutes).
 The first pass's database (the second pass's input) keeps the new names, which only its netlist would show.
 
-Sign-off of P8 ECO3 (commit eeb0deb; DRC and the verdict line follow below when the run ends):
+Sign-off of P8 ECO3 (commit eeb0deb, 4,543 s at -j 8, DRC 4,465 s of it on 526 of 2,627 windows):
 
 .. code-block:: text
 
@@ -289,9 +289,13 @@ Sign-off of P8 ECO3 (commit eeb0deb; DRC and the verdict line follow below when 
    OPEN  electrical   10 of 19 items passed
            slew/func/SS: 48 pins over; worst wire18433/A 0.7872 ns (at most 0.32)
    FAIL  clocks       port_skew/func/SS/clk: 0.052798 ns (at most 0.05), 2 of 648 port registers
-   PASS  structure, equiv, rtl, bench, gatesim (24 of 24), power, ir, lvs, routing, mutants, coverage,
-         grid, parasitics, corners, crossings, sdc, constrained, exceptions, macros, placement, size
+   PASS  drc, structure, equiv, rtl, bench, gatesim (24 of 24), power, ir, lvs, routing, mutants,
+         coverage, faults, grid, parasitics, corners, crossings, sdc, constrained, exceptions, macros,
+         placement, size
+   SIGNOFF FAIL bc7e (not signed off): 26 passed; failed: clocks; open: slack, electrical, levels
+   figures: power_mw=327.52 setup_slack_ns=0.00947 hold_slack_ns=-0.024721 wire_length_um=7.8131e+05
 
+The port skew miss is new and had no pending row when the run started, so the run ended FAIL rather than OPEN; the row is in ``signoff/pending`` now.
 Against P8 ECO, setup went from 40 failing input paths (-115.6 ps) to none, hold from 99 and 63 endpoints at FF to 13 and 2 (with 9 in func and 6 outputs at SS), and the gate-level stagger run passes with the bench's fix (commit 114ab19).
 The slew misses are now almost all scan inputs: their pins lie on the south edge under the south tiles, and the first buffer of each stands at the spine, 149 um up, driven by the port's own driver (``scan_in[63]`` to ``wire18433``).
 Pins under the channels, or buffers in the south edge channel, are the remedy; the ECO cannot place a buffer over a tile.
@@ -307,3 +311,5 @@ Our own checks on P8 ECO3 with T6: scan-chain description, SLVT share, floorplan
    shift    fast      675.0   1538.1   2033.4     -7.9      7.4      0.1       0/3         2     7.2
 
    FAIL top func slow: u_tile_s2 mean arrival +94.4 ps from station 2 (pin 741.9 + tile 346.9), limit 80
+
+After the sign-off, the four-state reset simulation passed on P8 ECO3's and T6's netlists (no control output unknown in 120 cycles).

@@ -13,7 +13,7 @@ The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 **Status: not signed off.**
 The tile (run T6, rebuilt from synthesis on a new build machine, then its ECO stage) passes every sign-off check but its cell ceiling: setup, hold, slew, clocks, equivalence, the rtl check, gate-level benches, power, IR, DRC and LVS (runs/tile_eco.rst).
 Its synthesis now keeps the RTL's register names, which closed the rtl check (runs/tile_names.rst).
-The top (run P8, on T6's views, after its third ECO stage, P8 ECO3) is routed to GDS with no router violation, and its sign-off meets setup in every mode and corner and passes routing, LVS, grid, equivalence, the rtl check, all 24 gate-level runs, power, IR, mutants and coverage, but misses hold by up to 24.7 ps on 24 endpoints, slew on 48 pins (the south scan inputs' first wires), port skew by 2.8 ps, and the levels check, which needs the tile's run to pass (runs/top_route.rst).
+The top (run P8, on T6's views, after its third ECO stage, P8 ECO3) is routed to GDS with no router violation, and its sign-off meets setup in every mode and corner and passes routing, DRC, LVS, grid, equivalence, the rtl check, all 24 gate-level runs, power, IR, mutants and coverage, but misses hold by up to 24.7 ps on 24 endpoints, slew on 48 pins (the south scan inputs' first wires), port skew by 2.8 ps, and the levels check, which needs the tile's run to pass (runs/top_route.rst).
 Our own checks on P8 ECO3 are in runs/top_route.rst; the earlier ones on P8 ECO in runs/release.rst.
 The RTL was frozen at commit 5891ba1 and changed twice since, for reasons from the runs (below).
 The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009) and its sign-off in the release run at commit aae3392; the top's come from run P8 (release run at aae3392) after the ECO of commits 93a370d to eeb0deb and its sign-off at commit eeb0deb; the bench figures come from commit 64808fb, and the top bench changed at 114ab19 (first reset awaited).
@@ -34,8 +34,8 @@ The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009) and
 | Top hold, every corner | at least 0 | func -24.7 ps at SS (9 endpoints) and -8.4 ps at FF (13), texel inputs; shift and capture outputs -16.9 ps at SS (6, scan_out) and -6.8 ps at FF (1), inputs -7.9 ps at FF (2, scan_in) | P8 ECO3 sign-off |
 | Top slew | at most 0.32 ns | 0.787 ns on 48 pins at SS, most of them the south scan inputs' first buffers 149 um from their pins | P8 ECO3 sign-off |
 | Top clock | port registers within 50 ps, slew at most 60 ps | port skew 52.8 ps at SS in func (2 of 648 over); 46.5 ps after the first ECO | P8 ECO3 sign-off |
-| Top routing, LVS, grid, IR | no overflow, clean | 0 overflow, 0 router violations; lvs, routing, grid, power and ir pass | P8 ECO sign-off |
-| Top DRC | no class of error beyond a stock block's | drc passes (526 of 2,627 windows) | P8 ECO sign-off |
+| Top routing, LVS, grid, IR | no overflow, clean | 0 overflow, 0 router violations; lvs, routing, grid, power and ir pass | P8 ECO3 sign-off |
+| Top DRC | no class of error beyond a stock block's | drc passes (526 of 2,627 windows) | P8 ECO3 sign-off |
 | Tile cells | planned 26,000 (ceiling 78,000 in sign-off) | 85,608 from synthesis, buffers and ties aside; 96,516 placed | T6 sign-off |
 | Top's own cells | planned 14,000 | 15,372 from synthesis; 26,494 routed with the trees, hold and slew buffers | P8 ECO sign-off, vt_share |
 | Tile size and utilization | nearly square, 58% at start | 163.7 x 142.6 um (1.15:1), 61.7% routed | T6 sign-off |
@@ -49,7 +49,7 @@ The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009) and
 | Flat timing, both levels | met in every mode at SS and FF | func setup -65.6 ps at SS into tile N2 (1 endpoint), func hold -36.9 ps at SS (texel input) and -18.6 ps at FF out of the tiles, test-mode hold -16.9 ps at SS and -7.9 ps at FF, 452 endpoints unchecked in func | P8 ECO3 and T6, flat timing |
 | Clock insertion, flat | tiles' registers balanced with the top's | tile S2 94.4 ps after its station at SS against 80 ps, the other seven within it | P8 ECO3 and T6, clock latency check |
 | Scan load and unload, R2 | every tile holds the shared pattern | all 121,025 scan flops loaded at the same shift, 123,811 scan-out bits unloaded in 545 shifts, 0 errors | P8 ECO and T6 netlists, scan shift simulation |
-| Four-state reset | no control output unknown after reset | none unknown in 120 cycles | P8 ECO and T6 netlists, reset simulation |
+| Four-state reset | no control output unknown after reset | none unknown in 120 cycles | P8 ECO3 and T6 netlists, reset simulation |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | Mutants | within the bars | tile 29 of 30 and 20 of 20 in control logic; top 29 of 30 and 19 of 20 | T6 and P8 ECO sign-off |
 
