@@ -312,4 +312,4 @@ Our own checks on P8 ECO3 with T6: scan-chain description, SLVT share, floorplan
 
    FAIL top func slow: u_tile_s2 mean arrival +94.4 ps from station 2 (pin 741.9 + tile 346.9), limit 80
 
-After the sign-off, the four-state reset simulation passed on P8 ECO3's and T6's netlists (no control output unknown in 120 cycles).
+After the sign-off, the four-state reset simulation (no control output unknown in 120 cycles) and the scan shift simulation (121,025 flops loaded and 123,811 scan-out bits unloaded in 545 shifts, no error, 29 minutes) passed on P8 ECO3's and T6's netlists.

@@ -48,7 +48,7 @@ The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009) and
 | Shift hold between stagger groups | met at SS and FF | into the tiles +7.4 ps at FF and +46.3 ps at SS, out of them +0.1 ps at FF (flat) | P8 ECO3 and T6, flat timing |
 | Flat timing, both levels | met in every mode at SS and FF | func setup -65.6 ps at SS into tile N2 (1 endpoint), func hold -36.9 ps at SS (texel input) and -18.6 ps at FF out of the tiles, test-mode hold -16.9 ps at SS and -7.9 ps at FF, 452 endpoints unchecked in func | P8 ECO3 and T6, flat timing |
 | Clock insertion, flat | tiles' registers balanced with the top's | tile S2 94.4 ps after its station at SS against 80 ps, the other seven within it | P8 ECO3 and T6, clock latency check |
-| Scan load and unload, R2 | every tile holds the shared pattern | all 121,025 scan flops loaded at the same shift, 123,811 scan-out bits unloaded in 545 shifts, 0 errors | P8 ECO and T6 netlists, scan shift simulation |
+| Scan load and unload, R2 | every tile holds the shared pattern | all 121,025 scan flops loaded at the same shift, 123,811 scan-out bits unloaded in 545 shifts, 0 errors | P8 ECO3 and T6 netlists, scan shift simulation |
 | Four-state reset | no control output unknown after reset | none unknown in 120 cycles | P8 ECO3 and T6 netlists, reset simulation |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | Mutants | within the bars | tile 29 of 30 and 20 of 20 in control logic; top 29 of 30 and 19 of 20 | T6 and P8 ECO sign-off |
