@@ -300,7 +300,7 @@ Against P8 ECO, setup went from 40 failing input paths (-115.6 ps) to none, hold
 The slew misses are now almost all scan inputs: their pins lie on the south edge under the south tiles, and the first buffer of each stands at the spine, 149 um up, driven by the port's own driver (``scan_in[63]`` to ``wire18433``).
 Pins under the channels, or buffers in the south edge channel, are the remedy; the ECO cannot place a buffer over a tile.
 
-Our own checks on P8 ECO3 with T6: scan-chain description, SLVT share, floorplan targets and shift IR pass; flat timing and the clock latency check fail:
+Our own checks on P8 ECO3 with T6: scan-chain description, SLVT share, floorplan targets, shift IR (1.50% VDD, 1.36% VSS) and functional IR (1.51% VDD, 1.42% VSS, after the sign-off's power) pass; flat timing and the clock latency check fail:
 
 .. code-block:: text
 

@@ -42,7 +42,7 @@ The tile's figures come from run T6 (flow at commit 801f170, ECO at af35009) and
 | Die | about 2:1, channels at most 12 um | 704.9 x 365.1 um (1.93:1) with a 70 um spine, channels 9.97 to 10.03 um, 5 um at the north and south edges | P8 ECO, floorplan targets |
 | Static IR, top share | at most 2.1% at the workload's load | 1.13% (7.9 mV), power 327.5 mW with the tiles' and SRAM's views | P8 ECO sign-off |
 | Static IR, tile share | at most 0.3% | 0.15% | T6 sign-off |
-| Shift and functional IR, both levels at 1.25 times | at most 3% per rail | shift 1.50% VDD, 1.38% VSS (worst of four windows); functional 1.51% VDD, 1.42% VSS | P8 ECO with T6, own IR checks; maps runs/ir_shift_VDD.png, runs/ir_func_VDD.png |
+| Shift and functional IR, both levels at 1.25 times | at most 3% per rail | shift 1.50% VDD, 1.36% VSS (worst of four windows); functional 1.51% VDD, 1.42% VSS | P8 ECO3 with T6, own IR checks; maps runs/ir_shift_VDD.png, runs/ir_func_VDD.png |
 | SLVT share | at most 25% of cells | tile 12.3%, top 0.0%, partition 11.9% | T6 and P8 ECO, vt_share |
 | Scan chains | at most 300 flops, within one level | 450 chains, longest 271, entry flops 1 (group 0) and 2 (groups 1 to 3), traced on the netlists | T6 and P8 ECO, scan-chain description |
 | Shift hold between stagger groups | met at SS and FF | into the tiles +7.4 ps at FF and +46.3 ps at SS, out of them +0.1 ps at FF (flat) | P8 ECO3 and T6, flat timing |
