@@ -97,7 +97,7 @@ Tools the project needs, all on the build machine: `signoff` (the project's sign
 | `make signoff` | everything above from a clean checkout, then `signoff run` at both levels and `make checks` (scripts/signoff.sh); with `SIGNOFF_RECORD=1` the sign-off runs renew `runs/signoff.csv` after a layout change |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
-The test command took 1,294 s in CI at commit e44b2e3, and about 1,460 s (24 minutes, summed from its steps) on the build machine at commit af7ed41, with the function checks beside the tile's placement.
+The test command took 1,521 s in CI at commit d9e3c94, and about 1,460 s (24 minutes, summed from its steps) on the build machine at commit af7ed41, with the function checks beside the tile's placement.
 `build/` holds every result and is never committed.
 A stage is redone when the content of its inputs changes, not their dates.
 Each `make` first gives every unchanged tracked file back the date that `build/` recorded for its content (scripts/restamp.py), so a new checkout over an old `build/` reuses its stages.
