@@ -224,7 +224,7 @@ A test session runs as follows:
 #. Release ``test_rst_n``. ``shift_ph0_out`` first rises on the third or fourth rising edge of ``test_clk`` after the release, and each of its rising edges starts a 10 ns shift.
 #. Shift. The tester changes ``scan_in`` no earlier than the rising edge of ``shift_ph0_out`` and has it settled 4.0 ns after it. ``scan_out`` is settled 4.0 ns before the next rising edge and holds until that edge. Our scan shift simulation drives at 4.0 ns and strobes at 9.5 ns.
 #. Capture. With ``test_clk`` stopped, set ``scan_en`` to 0, run ``test_clk`` for the capture edges, and stop it again before ``scan_en`` goes back to 1. The constraints hold ``scan_en`` static in each mode, and its transition across the die is not timed. The texel and block ports are driven and strobed against ``shift_ph0_out`` like the scan pins.
-#. Leave with ``clk`` still stopped low by asserting ``test_rst_n`` and setting ``scan_mode`` to 0. A core reset with ``rst_n`` follows before any traffic, because the scan load leaves pattern data in the registers.
+#. Leave with ``clk`` still stopped low by asserting ``test_rst_n`` for at least 8 cycles of ``test_clk`` and setting ``scan_mode`` to 0. A core reset with ``rst_n`` follows before any traffic, because the scan load leaves pattern data in the registers. A scan session can write the SRAM, so the table is loaded again after it.
 
 Self-test of the pattern SRAM
 -----------------------------
@@ -233,12 +233,13 @@ The self-test runs at speed on ``clk`` in ``func``.
 It writes and reads back all 128 words twice, the second time with the pattern inverted, and compares a signature over both passes with a constant.
 
 #. Stop the texel source at a block boundary, so that no block is split by the test.
-#. Raise ``bist_start`` at least three cycles of ``clk`` after ``rst_n`` rises, since an earlier edge is ignored. It is synchronised on the clock of group 0, and our testbench holds it high for 16 cycles.
+#. Raise ``bist_start`` at least three cycles of ``clk`` after ``rst_n`` rises. An edge while ``rst_n`` is low or before the first rising edge of ``clk`` after it rises is ignored, and one in between may be either. It is synchronised on the clock of group 0, and our testbench holds it high for 16 cycles.
 #. The distributor serves the request at the next block boundary, lets the tiles drain and holds ``s_axis_tready`` low until the test ends.
-#. ``bist_done`` rises at the end and stays high until the next test starts or ``rst_n`` falls. ``bist_fail`` (1 for a failing memory) is valid while ``bist_done`` is high.
+#. ``bist_done`` rises at the end and stays high until the next test starts, after the drain that follows its request, or ``rst_n`` falls. ``bist_fail`` (1 for a failing memory) is valid while ``bist_done`` is high.
 #. The test leaves the inverted pattern in the SRAM and clears ``TABLE_VALID``. The SoC loads the table again and sends a ``MODE`` beat before the next block.
 
-A request while a test runs is ignored.
+A request while a test runs is ignored, but an edge less than three ``clk`` cycles before ``bist_done`` rises may start another test.
+A second edge while a request waits is part of that request.
 
 Power
 -----

@@ -75,7 +75,7 @@ Top-level ports
      - in
      - 1
      - south
-     - 1 selects the stagger phase clocks for every register; static. Change it only with ``clk`` stopped low and ``test_rst_n`` low, so that neither clock mux input is high and ``shift_ph0_out`` shows no false edge
+     - 1 selects the stagger phase clocks for every register; static. Change it only with ``clk`` stopped low and after ``test_rst_n`` has been low for at least 8 cycles of ``test_clk``, so that ``shift_ph0_out`` shows no false edge. Groups 2 and 3 take one clock edge when it rises, before the first shift
    * - ``scan_en``
      - in
      - 1
@@ -100,12 +100,12 @@ Top-level ports
      - in
      - 1
      - south
-     - a rising edge requests a pattern SRAM self-test; asynchronous, synchronised; an edge earlier than three ``clk`` cycles after ``rst_n`` rises is ignored
+     - a rising edge requests a pattern SRAM self-test; asynchronous, synchronised. Hold it high, and low before the rising edge, for at least two ``clk`` cycles each. An edge while ``rst_n`` is low or before the first rising edge of ``clk`` after it rises is ignored, one three or more cycles after it rises is served, and one in between may be either
    * - ``bist_done``
      - out
      - 1
      - south
-     - high once a self-test has finished, until the next one starts or ``rst_n``
+     - high once a self-test has finished, until the next test starts, after the drain that follows its request, or ``rst_n``
    * - ``bist_fail``
      - out
      - 1
@@ -151,6 +151,8 @@ Bits 3 to 0 hold the opcode.
      - none
      - no register changes; the beat still acts as a barrier
 
+Other bits of a configuration beat are ignored.
+
 Mode register
 -------------
 
@@ -191,6 +193,7 @@ Pattern SRAM
 Words 0 to 15 hold the 64 shape masks of BC7's two-subset partitions, four 16-bit masks a word: shape 4w + s is in bits 16s+15 to 16s of word w, and bit i of a mask is the subset of texel i.
 Words 16 to 127 are written and tested but never read by the encoder.
 The SRAM is not cleared by any reset, so after power-up its contents are unknown.
+A scan session can write the SRAM, so the table is loaded again after it.
 
 Flow control and ordering
 -------------------------
@@ -222,7 +225,8 @@ Self-test against traffic and against a pending barrier
    A configuration beat already held at the input is applied before the test.
    The test writes and reads all 128 words twice, the second time with the pattern inverted, and compares a signature over both passes with a constant.
    It leaves the SRAM holding the inverted pattern and clears ``TABLE_VALID``, so the table must be loaded again.
-   A request while a test runs is ignored.
+   A request while a test runs is ignored, but an edge less than three ``clk`` cycles before ``bist_done`` rises may start another test.
+   A second edge while a request waits is part of that request.
 
 Long back-pressure
    ``m_axis_tready`` may stay low for any time.
@@ -245,7 +249,7 @@ Resets
    * - ``test_rst_n``
      - ``test_clk``
      - 8 cycles of ``test_clk``
-     - clears the quadrature divider; in ``scan_mode`` = 0 nothing else changes, so it can be pulsed in mid-traffic without effect. After release, ``shift_ph0_out`` first rises on the third or fourth ``test_clk`` rising edge
+     - clears the quadrature divider at the first rising edge of ``test_clk`` after it falls; in ``scan_mode`` = 0 nothing else changes, so it can be pulsed in mid-traffic without effect. After release, ``shift_ph0_out`` first rises on the third or fourth ``test_clk`` rising edge
 
 ``s_axis_tready``, ``m_axis_tvalid``, ``bist_done`` and ``bist_fail`` fall as soon as ``rst_n`` falls, without waiting for a clock edge, and stay low until the reset has been released.
 ``clk`` must run for the reset's minimum length, so that the synchronous reset reaches every register.
