@@ -125,4 +125,6 @@ signoff:
 
 -include scripts/checks.mk
 
+-include scripts/bench.mk
+
 -include scripts/handoff.mk

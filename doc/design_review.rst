@@ -4,7 +4,7 @@ Design review table
 The plan was reviewed before design work by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Each row below is a fault that was shown with a failing case, with the fix that went into the specification and what covers it now.
 Rows R1 to R5 come from the first review of the plan, rows S1 to S3 from a second reading of the plan, and rows D1 and D2 from our own work on the design, rows D3 to D5 from the first clock tree runs, after which the two changes were read again by a reader who had no part in them, and rows D6 to D8 from the first top routing runs and sign-off runs, after the RTL freeze.
-Row D9 is a case raised in verification after the freeze, which the design turned out to handle.
+Row D9 is a case raised in verification after the freeze, which the design turned out to handle, and row D10 a fault found at the top's pins after sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +100,8 @@ Row D9 is a case raised in verification after the freeze, which the design turne
      - none
      - No change. The top's registers enter reset three cycles before the tiles' and leave it three cycles earlier, so a credit sent before the tile's own reset reaches the station and the distributor while they are still in reset and is dropped, and the tile sends no credit while it is in reset.
      - bench reset runs, which first hold the sink until every credit is spent, let one result go and assert ``rst_n`` for 16 cycles with its credit in flight, then check that the port takes as many blocks as after power-up before it stalls and exactly one block for each result let go
+   * - D10
+     - With a defective pattern SRAM, the self-test's result register set ``bist_done`` and ``bist_fail`` on the same ``clk`` edge, and the grant of a new test and the reset cleared both on one edge. The SoC synchronises each pin on its own, and the pins could arrive up to 1 ns apart, so a reader that takes the result as soon as it sees ``bist_done`` high could read ``bist_fail`` = 0 and pass a defective SRAM.
+     - high
+     - ``bist_fail`` takes its value two cycles before ``bist_done`` rises (the drain state is two cycles longer) and changes only while ``bist_done`` is low: the grant no longer clears it, and the synchronous reset clears it at the second ``clk`` edge after ``rst_n`` falls, while ``bist_done`` falls at once. Both pin paths lie within 0 to 1.0 ns of their registers.
+     - the top bench's order checks in every run, and its ``bist_fault`` run on the SRAM model with the stuck bit (``make bench-fault``), which fails on the earlier register

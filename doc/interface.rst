@@ -110,7 +110,7 @@ Top-level ports
      - out
      - 1
      - south
-     - result of the last finished self-test, valid while ``bist_done`` is high
+     - result of the last finished self-test, valid while ``bist_done`` is high. It settles two ``clk`` cycles before ``bist_done`` rises and changes only while ``bist_done`` is low
 
 Every input is registered at the pin and every output comes straight from a register, so no combinational path runs from an input port to an output port.
 The one exception is ``m_axis_tready``, which reaches the output register's valid flop and load enable through a few gates, because a result offered on ``m_axis`` must stay unchanged until it is taken.
@@ -251,7 +251,8 @@ Resets
      - 8 cycles of ``test_clk``
      - clears the quadrature divider at the first rising edge of ``test_clk`` after it falls; in ``scan_mode`` = 0 nothing else changes, so it can be pulsed in mid-traffic without effect. After release, ``shift_ph0_out`` first rises on the third or fourth ``test_clk`` rising edge
 
-``s_axis_tready``, ``m_axis_tvalid``, ``bist_done`` and ``bist_fail`` fall as soon as ``rst_n`` falls, without waiting for a clock edge, and stay low until the reset has been released.
+``s_axis_tready``, ``m_axis_tvalid`` and ``bist_done`` fall as soon as ``rst_n`` falls, without waiting for a clock edge, and stay low until the reset has been released.
+``bist_fail`` is cleared at the second rising edge of ``clk`` after ``rst_n`` falls.
 ``clk`` must run for the reset's minimum length, so that the synchronous reset reaches every register.
 After ``rst_n`` rises, the top leaves reset first and the tiles later through the reset pipeline.
 Each tile then returns its credits, and ``s_axis_tready`` rises only when every tile has done so, about 30 cycles after the release.

@@ -214,6 +214,7 @@ Every other top-to-tile interface carries its own valid or strobe, so a differen
 The BIST writes each word with the generator's state, then reads all 128 words back into the signature register, and repeats both with the pattern inverted from the same seed.
 Every cell therefore holds both a 0 and a 1 during the test, so a stuck cell fails whichever value it is stuck at.
 The generator and the signature register use the feedback x^64 + x^63 + x^61 + x^60 + 1 through XNOR gates, as in "BILBO registers with nonlinear feedback", section 3, so the all-zero state that the synchronous reset gives is a valid seed.
+The result register sets ``bist_fail`` two cycles before ``bist_done`` and changes it only while ``bist_done`` is low, since the SoC synchronises the two pins separately.
 
 Floorplan
 ---------

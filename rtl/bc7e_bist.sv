@@ -99,7 +99,7 @@ module bc7e_bist (
         end
         default: begin
           address_q <= address_q + 7'd1;
-          if (address_q == 7'd2) begin
+          if (address_q == 7'd4) begin
             state_q <= IDLE;
           end
         end
@@ -143,16 +143,26 @@ module bc7e_bist (
   assign port_data = pattern_q ^ {64{invert_q}};
 
   // Result
+  // The last read reaches the signature in the third drain cycle. fail takes
+  // its value two cycles before done rises and changes only while done is
+  // low, so a reader that synchronises the two pins separately never sees
+  // done high beside an old fail. The reset clears fail one edge after
+  // port_clear_n has cleared done.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fail <= 1'b0;
+    end else if (state_q == DRAIN && address_q == 7'd2) begin
+      fail <= signature_q != SIGNATURE;
+    end
+  end
+
   always_ff @(posedge clk or negedge port_clear_n) begin
     if (!port_clear_n) begin
       done <= 1'b0;
-      fail <= 1'b0;
     end else if (rst || grant) begin
       done <= 1'b0;
-      fail <= 1'b0;
-    end else if (state_q == DRAIN && address_q == 7'd2) begin
+    end else if (state_q == DRAIN && address_q == 7'd4) begin
       done <= 1'b1;
-      fail <= signature_q != SIGNATURE;
     end
   end
 

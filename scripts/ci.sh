@@ -33,6 +33,7 @@ step lock signoff lock
 # two sets of benches meet only the tile's synthesis, which takes one thread.
 signoff_step tile_function signoff/bc7e_tile.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/tile_function &
 signoff_step top_function signoff/bc7e.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/top_function &
+step top_bist_fault scripts/bench_fault.sh &
 
 # The top is synthesized and floorplanned on views of the floorplanned tile
 # while the tile is placed, in a folder of its own.
@@ -56,8 +57,8 @@ top="TOP_BUILD=$PWD/build/ci/top TILE_VIEW_DIR=$PWD/build/bc7e_tile/floorplan_vi
 wait
 
 echo
-expected="lock tile_function top_function tile_floorplan tile_floorplan_views top_synth top_early top_floorplan top_grid
-  tile_place tile_early floorplan tile_grid"
+expected="lock tile_function top_function top_bist_fault tile_floorplan tile_floorplan_views top_synth top_early
+  top_floorplan top_grid tile_place tile_early floorplan tile_grid"
 passed=0
 failed=0
 failures=""

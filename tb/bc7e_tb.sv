@@ -21,6 +21,8 @@ module bc7e_tb;
   localparam int BIST_HOLD_CHECK = 1500;
   localparam int STALL_CYCLES = 300;
   localparam int RESET_QUIET = 2;
+  localparam int FAIL_SETTLE_CYCLES = 2;
+  localparam int FAIL_CLEAR_EDGES = 2;
   localparam int PROGRESS_LIMIT = 8000;
   localparam int WINDOW_SKIP = 16;
   localparam int CORE_RESET_CYCLES = 16;
@@ -90,6 +92,7 @@ module bc7e_tb;
   bit credit_reset = 1'b0;
   int gap_percent = 0;
   int ready_percent = 100;
+  bit expect_fault = 1'b0;
 
   // vectors
   logic [263:0] beats [MAX_BEATS];
@@ -161,6 +164,13 @@ module bc7e_tb;
         scenario = "bist";
         gap_percent = 10;
         ready_percent = 80;
+      end
+      // Only on the SRAM model with a stuck bit, which scripts/bench_fault.sh builds
+      "bist_fault": begin
+        scenario = "bist";
+        gap_percent = 10;
+        ready_percent = 80;
+        expect_fault = 1'b1;
       end
       "corner": begin
         scenario = "corner";
@@ -292,8 +302,13 @@ module bc7e_tb;
   int bist_hold = 0;
   int bist_count = 0;
   logic done_before = 1'b0;
-  logic failed_before = 1'b0;
   bit closed_reported = 1'b0;
+
+  // self-test result order
+  bit result_known = 1'b0;
+  logic done_sampled = 1'b0;
+  logic failed_sampled = 1'b0;
+  int failed_steady = 0;
 
   // reset state
   bit in_reset = 1'b0;
@@ -305,6 +320,24 @@ module bc7e_tb;
   bit resets_finished = 1'b1;
   int core_resets = 0;
   int test_resets = 0;
+  int reset_edges = 0;
+
+  // rising edges of the port clock since rst_n fell
+  always @(negedge rst_n) begin
+    reset_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!stagger && !rst_n) begin
+      reset_edges++;
+    end
+  end
+
+  always @(posedge shift_ph0_out) begin
+    if (stagger && !rst_n) begin
+      reset_edges++;
+    end
+  end
 
   // run state
   int cycle = 0;
@@ -331,11 +364,6 @@ module bc7e_tb;
         bist_start = 1'b0;
       end
     end
-
-    if (done && done_before && failed != failed_before) begin
-      fail("bist_fail changed while bist_done is high");
-    end
-    failed_before = failed;
 
     if (!bist_active) begin
       if (done && !done_before) begin
@@ -370,8 +398,11 @@ module bc7e_tb;
       idle_cycles = 0;
       $display("self-test %0d finished at %0.3f ns, %0d cycles after its request, bist_fail=%0b",
                bist_count, now_ns(), bist_cycles, failed);
-      if (failed) begin
+      if (failed && !expect_fault) begin
         fail($sformatf("self-test %0d failed on a good memory", bist_count));
+      end
+      if (!failed && expect_fault) begin
+        fail($sformatf("self-test %0d reported a good memory, expected bist_fail=1", bist_count));
       end
       bist_runs_left--;
       if (bist_runs_left > 0) begin
@@ -385,6 +416,35 @@ module bc7e_tb;
       bist_active = 1'b0;
     end
     done_before = done;
+  endtask
+
+  // Outputs are sampled once a cycle after the rising edge, so a change of
+  // bist_fail between two samples happened on that edge, and it may happen
+  // only when bist_done is low in both samples.
+  task automatic check_result_order(input logic done, input logic failed);
+    int held = (failed == failed_sampled) ? failed_steady + 1 : 0;
+
+    if (result_known) begin
+      if (held == 0 && done && !done_sampled) begin
+        fail("bist_fail changed on the clk edge at which bist_done rose");
+      end else if (held == 0 && !done && done_sampled) begin
+        fail("bist_fail changed on the clk edge at which bist_done fell");
+      end else if (held == 0 && done) begin
+        fail("bist_fail changed while bist_done is high");
+      end else if (done && !done_sampled && held < FAIL_SETTLE_CYCLES) begin
+        fail($sformatf("bist_done rose with bist_fail steady for only %0d of the %0d cycles before",
+                       held, FAIL_SETTLE_CYCLES));
+      end
+    end
+
+    failed_steady = held;
+    done_sampled = done;
+    failed_sampled = failed;
+
+    // From a random start both pins are known once the first reset has cleared them.
+    if (!rst_n && reset_edges >= FAIL_CLEAR_EDGES) begin
+      result_known = 1'b1;
+    end
   endtask
 
   // block port
@@ -545,6 +605,7 @@ module bc7e_tb;
 
     cycle++;
     idle_cycles++;
+    check_result_order(done, failed);
 
     if (!rst_n) begin
       if (!in_reset) begin
@@ -555,10 +616,14 @@ module bc7e_tb;
       // From a random start the reset synchroniser's output can already be
       // low, and a zero-delay flop clears only on that output's edge or the
       // next clock edge, so the first reset's first cycle is not judged.
-      if ((ready !== 1'b0 || valid !== 1'b0 || done !== 1'b0 || failed !== 1'b0) && !reset_reported
-          && !(first_reset && reset_cycles == 1)) begin
-        fail($sformatf("rst_n is low for %0d cycles but tready=%b m_tvalid=%b bist_done=%b bist_fail=%b",
-                       reset_cycles, ready, valid, done, failed));
+      // bist_fail is cleared by the synchronous reset, and may keep its value
+      // until the second rising edge after rst_n falls.
+      if ((ready !== 1'b0 || valid !== 1'b0 || done !== 1'b0
+           || (reset_edges >= FAIL_CLEAR_EDGES && failed !== 1'b0))
+          && !reset_reported && !(first_reset && reset_cycles == 1)) begin
+        fail($sformatf({"rst_n is low for %0d cycles and %0d rising edges but ",
+                        "tready=%b m_tvalid=%b bist_done=%b bist_fail=%b"},
+                       reset_cycles, reset_edges, ready, valid, done, failed));
         reset_reported = 1'b1;
       end
       if (!in_reset) begin
@@ -576,7 +641,6 @@ module bc7e_tb;
         m_hold = 1'b0;
         stall_left = 0;
         done_before = 1'b0;
-        failed_before = 1'b0;
         blocks_since_reset = 0;
         quiet_cycles = 0;
       end
@@ -663,6 +727,33 @@ module bc7e_tb;
         no_gap_cycles = 3;
       end
     endcase
+  endtask
+
+  // Core reset with a failed self-test on the pins
+  // Only the fault run ends with bist_fail high, so only there can the reset
+  // be seen to clear it. rst_n falls in the first half of a cycle, as in
+  // assert_resets, and the port loop goes on judging every cycle.
+  task automatic reset_after_fault();
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1) begin
+      fail($sformatf("bist_done=%b bist_fail=%b before the last reset, expected both high", bist_done, bist_fail));
+    end
+
+    fork
+      begin
+        @(posedge clk);
+        #(0.25 * period_ns * 1ns);
+        $display("rst_n low at %0.3f ns after the last self-test", now_ns());
+        core_resets++;
+        rst_n = 1'b0;
+        #(CORE_RESET_CYCLES * period_ns * 1ns);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    repeat (CORE_RESET_CYCLES + 64) begin
+      port_negedge();
+      step();
+    end
   endtask
 
   // Held sink
@@ -914,6 +1005,9 @@ module bc7e_tb;
     repeat (64) begin
       port_negedge();
       step();
+    end
+    if (expect_fault) begin
+      reset_after_fault();
     end
     if (compared + lost != block_count) begin
       fail($sformatf("%0d blocks compared and %0d lost in resets, of %0d", compared, lost, block_count));

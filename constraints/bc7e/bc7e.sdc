@@ -34,7 +34,11 @@ set_max_delay 1000 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Self-test status
-# bist_done and bist_fail are levels that the reader synchronises, and
-# bist_fail is steady whenever bist_done is high, so each register needs
-# only a bounded delay to its pin.
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {bist_done bist_fail}]
+# bist_done and bist_fail are levels that the reader synchronises. bist_fail
+# settles two cycles before bist_done rises and changes only while bist_done
+# is low, so each register needs only a bounded delay to its pin. Both paths
+# lie within 0 to 1000 ps of their registers' clock pins, so their skew
+# stays under 1000 ps and bist_fail reaches its pin first.
+set self_test_status [get_ports {bist_done bist_fail}]
+set_max_delay 1000 -ignore_clock_latency -to $self_test_status
+set_min_delay 0 -ignore_clock_latency -to $self_test_status
