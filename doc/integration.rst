@@ -180,6 +180,7 @@ In the table, the maximum is the share of the period taken outside the partition
      - none
 
 ``bist_done`` and ``bist_fail`` are levels that the SoC synchronises.
+``bist_fail`` settles two cycles of ``clk`` before ``bist_done`` rises, and each pin's path lies within 0 to 1.0 ns of its register, so at the pins ``bist_fail`` is steady at least 1.0 ns before ``bist_done`` rises, less the clock skew between the two registers.
 In ``func`` the SoC holds ``scan_mode`` and ``scan_en`` low and ``scan_in`` steady.
 The 6.0 ns bound on ``scan_in`` in ``func`` is what ``shift`` leaves the same paths (the 10 ns period less the tester's 4.0 ns), since these paths must also carry the hold delay of ``shift`` across the spine.
 
@@ -190,7 +191,7 @@ Resets
 At power-up both are held low with ``clk`` and ``test_clk`` running, ``rst_n`` for at least 16 cycles of ``clk`` and ``test_rst_n`` for at least 8 cycles of ``test_clk`` (interface document, section Resets).
 In ``func`` they may be released in either order, because ``test_rst_n`` clears only the divider.
 
-When ``rst_n`` falls, ``s_axis_tready``, ``m_axis_tvalid``, ``bist_done`` and ``bist_fail`` fall at once.
+When ``rst_n`` falls, ``s_axis_tready``, ``m_axis_tvalid`` and ``bist_done`` fall at once, and ``bist_fail`` is cleared at the second rising edge of ``clk`` after that.
 After ``rst_n`` rises, the top leaves reset first and the tiles follow through the reset pipeline.
 Each tile then returns its result credits, and ``s_axis_tready`` rises about 30 cycles after the release.
 A beat offered earlier waits.
@@ -235,7 +236,7 @@ It writes and reads back all 128 words twice, the second time with the pattern i
 #. Stop the texel source at a block boundary, so that no block is split by the test.
 #. Raise ``bist_start`` at least three cycles of ``clk`` after ``rst_n`` rises. An edge while ``rst_n`` is low or before the first rising edge of ``clk`` after it rises is ignored, and one in between may be either. It is synchronised on the clock of group 0, and our testbench holds it high for 16 cycles.
 #. The distributor serves the request at the next block boundary, lets the tiles drain and holds ``s_axis_tready`` low until the test ends.
-#. ``bist_done`` rises at the end and stays high until the next test starts, after the drain that follows its request, or ``rst_n`` falls. ``bist_fail`` (1 for a failing memory) is valid while ``bist_done`` is high.
+#. ``bist_done`` rises at the end and stays high until the next test starts, after the drain that follows its request, or ``rst_n`` falls. ``bist_fail`` (1 for a failing memory) is valid while ``bist_done`` is high. It settles two cycles of ``clk`` before ``bist_done`` rises and changes only while ``bist_done`` is low, so the SoC can take it as soon as it sees ``bist_done`` high.
 #. The test leaves the inverted pattern in the SRAM and clears ``TABLE_VALID``. The SoC loads the table again and sends a ``MODE`` beat before the next block.
 
 A request while a test runs is ignored, but an edge less than three ``clk`` cycles before ``bist_done`` rises may start another test.
@@ -306,12 +307,15 @@ Functional power comes from the testbench's sustained workload of noisy, high-de
      - 3%
      - P9 ECO11 with T6
    * - ``shift``, both levels, worst of the four windows, at 1.25 times
-     - 175.5 mW in window 0
+     - 175.5 mW in window 0, from an assumed 0.5 toggles a shift on every net
      - VDD 1.50%, VSS 1.39%
      - 3%
-     - P9 ECO11 with T6
+     - P9 ECO11 with T6 (estimate)
 
 In ``shift`` the shift energy of each group is counted within the group's 2.5 ns quarter period, for each group in turn.
+The shift activity now comes from the scan shift simulation of the final netlists, which dumps every cell pin of the top and of one tile over ten shift periods with random data in every chain.
+That simulation has no delays, so it counts no glitches.
+No final netlist of this design has been analysed that way yet, so the ``shift`` row above is an estimate from the assumed rate.
 The VDD maps of both modes for P9 ECO11 with T6 (``runs/ir_func_VDD.png`` and ``runs/ir_shift_VDD.png``, from ``make handoff``) show the drop in 2 um bins.
 
 Hand-off views
@@ -372,7 +376,9 @@ Every check that is not met stands in ``signoff/pending`` with its figure.
      - met in every mode at SS and FF: ``func`` setup +1.2 ps at SS on a texel input against the mean arrival of all registers, tiles included (+10.6 ps in our own session against sign-off's reference, a register near the top's own mean); hold out of the tiles +0.3 ps at FF
      - P9 ECO11 with T6
 
-The tile (T6) and the top (P9 ECO11) are signed off, and our own checks pass on them, flat timing and the clock balance between each tile and its station among them (worst tile S2, 75.8 ps at SS).
+The tile (T6) and the top (P9 ECO11) were signed off, and our own checks pass on them, flat timing and the clock balance between each tile and its station among them (worst tile S2, 75.8 ps at SS).
+P9 ECO11 has the earlier self-test result register, in which ``bist_fail`` and ``bist_done`` changed on the same edge.
+The top with the present register has not yet been laid out or signed off, so the figures above and in the tables of this document are those of P9 ECO11.
 No release run has yet gone from an empty ``build/`` to the end in one go.
 
 Some figures rest on estimates:
@@ -380,5 +386,5 @@ Some figures rest on estimates:
 - The SRAM (``fakeram7_128x64``) has an abstract timing model at the typical corner only, which sign-off uses at SS and FF with a 10% derate on its arcs. Timing through the SRAM is an estimate at all corners.
 - The SRAM model has no power, and the power and IR figures count it at an assumed 2 mW, read every cycle.
 - The SRAM has no layout in the kit, and the GDS holds an empty cell in its place.
-- The shift IR check takes an activity of 0.5 on every net at each shift unless it is given the VCD of the scan shift simulation, and the release run gives it none.
+- The ``shift`` IR figure of P9 ECO11 comes from an assumed activity of 0.5 on every net at each shift. The check now reads the VCD of the scan shift simulation, which has no delays and so counts no glitches.
 - The clock figures above are those of P9 ECO1; later ECO passes have not changed the tree (port skew 47.1 ps at SS in P9 ECO11's sign-off).

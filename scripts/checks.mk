@@ -5,11 +5,14 @@ TOP_FINAL := $(CURDIR)/$(BUILD)/bc7e
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 
 # static IR
-# Shift activity is 0.5 a shift on every net unless a scan shift simulation's
-# VCD is named.
-SHIFT_ACTIVITY ?= shift
-SHIFT_TILE_SCOPE ?=
-SHIFT_TOP_SCOPE ?=
+# Shift activity comes from the scan shift simulation of the final netlists
+# (scan-shift), which dumps ten shift periods with random data in every
+# chain. The eight tiles hold the same bits, so one tile's nets give the
+# tile's activity. SHIFT_ACTIVITY=shift assumes 0.5 a shift on every net.
+SHIFT_VCD := $(CHECK_BUILD)/shift/shift.vcd
+SHIFT_ACTIVITY ?= $(SHIFT_VCD)
+SHIFT_TILE_SCOPE ?= shift_tb/dut/u_tile_n0
+SHIFT_TOP_SCOPE ?= shift_tb/dut
 INSTANCE_POWER := openroad -no_init -exit -threads 1 scripts/power/instance_power.tcl
 GRID_DROP := IR_LAYERS=$(CHECK_BUILD)/layers.tsv IR_LOAD=1.25 IR_SRAM_MW=2.0 IR_SOURCES=signoff/bc7e.toml \
   openroad -no_init -exit -threads 1 scripts/power/grid_drop.tcl
@@ -110,9 +113,14 @@ scan-chains:
 	python3 scripts/scan/chains.py $(TOP_NETLIST) $(TILE_NETLIST) --top bc7e --cells $(KIT_MODELS) \
 	  models/fakeram7_128x64.sv --out $(CHECK_BUILD)/bc7e_scan_chains.json
 
+# The dump ends at the dumpoff command, which sets every signal to x, so the VCD is cut
+# there and keeps the window's last time, and is written only after a pass.
 scan-shift:
-	scripts/scan/run_shift.sh $(TOP_NETLIST) $(TILE_NETLIST) $(CHECK_BUILD)/shift \
-	  +vcd=$(CHECK_BUILD)/shift/shift.vcd
+	rm -f $(SHIFT_VCD) $(SHIFT_VCD).part
+	scripts/scan/run_shift.sh $(TOP_NETLIST) $(TILE_NETLIST) $(CHECK_BUILD)/shift +vcd=$(SHIFT_VCD).part
+	grep -q '^\$$dumpoff' $(SHIFT_VCD).part
+	sed '/^\$$dumpoff/,$$d' $(SHIFT_VCD).part > $(SHIFT_VCD)
+	rm $(SHIFT_VCD).part
 
 reset-sim:
 	scripts/reset_sim/run.sh $(TOP_NETLIST) $(TILE_NETLIST) $(CHECK_BUILD)/reset
@@ -126,8 +134,9 @@ reset-sim:
 # The top's sign-off peaked past 35 GB on P9 (its own process 12 GB and a
 # layout session 21 GB), and the kernel stopped it when a flat timing session
 # ran beside it, so only the light checks run beside it.
+# Shift IR reads the scan shift simulation's VCD.
 OWN_CHECKS_BESIDE := scan-chains vt-share floorplan-targets
-OWN_CHECKS_AFTER := timing-checks ir-shift reset-sim scan-shift ir-func
+OWN_CHECKS_AFTER := timing-checks reset-sim scan-shift ir-shift ir-func
 OWN_CHECKS := $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 
 checks:

@@ -38,7 +38,8 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 # The timer's own propagation adds up the activities of an XOR's inputs,
 # which in the tile's arithmetic gives several toggles a cycle on one net,
 # while a net changes at most once a cycle without glitches. A simulation's
-# VCD or SAIF replaces the assumption.
+# VCD or SAIF replaces the assumption. A simulation without delays counts
+# no glitches.
 set activity $::env(POWER_ACTIVITY)
 # A generated clock has no period until the timer works out its waveform,
 # and an activity per cycle of it would then come out infinite.
@@ -58,11 +59,16 @@ switch -glob -- $activity {
   toggle:* {
     set rate [string range $activity 7 end]
   }
-  *.vcd {
-    read_vcd -scope $::env(POWER_SCOPE) $activity
-  }
+  *.vcd -
   *.saif {
-    read_saif -scope $::env(POWER_SCOPE) $activity
+    if {![file readable $activity]} {
+      error "no activity file $activity"
+    }
+    if {[string match *.vcd $activity]} {
+      read_vcd -scope $::env(POWER_SCOPE) $activity
+    } else {
+      read_saif -scope $::env(POWER_SCOPE) $activity
+    }
   }
   default {
     error "POWER_ACTIVITY must be shift, toggle:RATE, a .vcd or a .saif file, not $activity"
@@ -81,7 +87,7 @@ if {[info exists rate]} {
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     if {[llength [get_property $pin clocks]]} continue
     incr pins
-    if {[lindex [get_property $pin activity] 2] eq "user"} {
+    if {[lindex [get_property $pin activity] 2] in {user vcd saif}} {
       incr annotated
     }
   }

@@ -92,24 +92,19 @@ module shift_tb;
   endtask
 
   // Shift activity for power
-  // With +vcd=FILE the nets of the top and of every tile, not those inside
-  // the cells, are dumped for +vcd_shifts=N whole shift periods after the
-  // load, while every chain carries random data.
+  // With +vcd=FILE the pins of every cell of the top and of tile N0 are
+  // dumped for +vcd_shifts=N whole shift periods after the load, while every
+  // chain carries random data. The power analysis reads activities by pin,
+  // so the nets alone would leave the cells unannotated. The eight tiles
+  // load the same bits, so one tile stands for all.
   string vcd_file;
   int vcd_shifts = 10;
   int vcd_end = -1;
 
   task automatic start_dump();
     $dumpfile(vcd_file);
-    $dumpvars(1, dut);
-    $dumpvars(1, dut.u_tile_n0);
-    $dumpvars(1, dut.u_tile_n1);
-    $dumpvars(1, dut.u_tile_n2);
-    $dumpvars(1, dut.u_tile_n3);
-    $dumpvars(1, dut.u_tile_s0);
-    $dumpvars(1, dut.u_tile_s1);
-    $dumpvars(1, dut.u_tile_s2);
-    $dumpvars(1, dut.u_tile_s3);
+    $dumpvars(2, dut);
+    $dumpvars(2, dut.u_tile_n0);
   endtask
 
   int unsigned state = 32'h2545f491;
