@@ -248,3 +248,31 @@ Length of a release run with the eleventh pass
 With P9 ECO11 as the top's final database, ``make signoff`` from an empty folder runs, one after the other: the tile's layout (8,911 s in the sixth run), its views (170 s), the top's layout to its routed database (83 minutes in the sixth run), nine ECO passes (the first to seventh, the ninth and the eleventh; 46 to 75 minutes each in the records, 52 for the eleventh), the top's sign-off (67 minutes for P9 ECO11 at eight jobs) and the own checks that follow it (104 minutes for P9 ECO11, the scan shift simulation and the flat timing sessions the longest); the tile's sign-off and the light checks run beside.
 That is 14 to 18 hours, about twice a session, so release 1.0 cannot be made in one ``make signoff`` within a session on this flow.
 A run whose folder goes on in a later session would finish, since the flow redoes a stage only when its inputs' content changes, but it would not be the one run in one go that the release asks for, and the sixth run shows that the passes do not yet repeat the main build exactly from the second pass on.
+
+
+Seventh run, on a new machine, with the new self-test result register
+--------------------------------------------------------------------
+
+The checkout moved to a new machine with an empty ``build/``.
+At commit 1709bfd, whose self-test result register lets ``bist_fail`` settle two cycles before ``bist_done`` (review row D10), the tile was built first with ``make tile-eco tile-views`` (eight threads, 3 h 27 min from synthesis to its views), and ``SIGNOFF_RECORD=1 make signoff`` then ran on that folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - tile_layout, tile_views (reused)
+     - PASS
+     - 20, 18
+   * - tile_signoff (beside the top's layout)
+     - PASS: ``SIGNOFF PASS bc7e_tile: 27 passed``, setup +24.0 ps, hold +6.6 ps, 38.289 mW, the same 13 figures as T6 in ``runs/signoff.csv``
+     - 2,344
+   * - top_layout (``make top-final``, run P10)
+     - see below
+     -
+
+The tile came out with T6's sign-off figures to the last digit recorded, so its flow repeats on this machine too.
+P10 is the top from synthesis with the present RTL, on the same flow as P9 and the same ECO passes after it (top_route.rst).
+P10's synthesis, placement, tree, global and detailed routes and final report took 1 h 44 min (top_route.rst), with the tile's sign-off beside them, and the run then started the first ECO pass.
+The session's end stopped it there, so this run too stops short of the top's sign-off.

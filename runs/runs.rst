@@ -382,8 +382,19 @@ Overflow and DRC count stay empty until a level is routed.
      - 0
      - 29,294 placed
      - 4,435.0
+   * - P10
+     - ``bc7e``, from synthesis with the self-test result register of review row D10, P9's flow
+     - 1709bfd
+     - routed, GDS; sign-off's slack, electrical and clocks only
+     - -35.1
+     - -1,468
+     - -131.3 at SS (``scan_in``, test modes); func -19.6 at FF
+     - 0
+     - 0
+     - 199,755 with fill
+     -
 
-Runs T4 to P9 ECO11: eight threads. T4's, T5's, P7's, P8 ECO's, P8 ECO2's, P8 ECO3's, P9 ECO1's to P9 ECO5's, P9 ECO9's and P9 ECO11's slack and hold figures, and their DRC figures where it ran, are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
+Runs T4 to P10: eight threads. P10's figures are sign-off's before its ECO passes. T4's, T5's, P7's, P8 ECO's, P8 ECO2's, P8 ECO3's, P9 ECO1's to P9 ECO5's, P9 ECO9's and P9 ECO11's slack and hold figures, and their DRC figures where it ran, are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
 Top trials before P4 ran on the tile with its tree but unrouted, and are in top_clock_tree.rst.
 
-Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P9 and their ECO passes), release.rst (the release runs), tile_names.rst (the register names behind T6's synthesis).
+Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P10 and their ECO passes), release.rst (the release runs), tile_names.rst (the register names behind T6's synthesis).

@@ -7,7 +7,9 @@ The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 
 ![Top routed (run P9 ECO11, from the flow's final report): 704.9 x 365.1 um, the tile placed eight times in two rows, the SRAM and the keep-out on the spine](runs/bc7e_routed_small.png)
 
-**Status: both levels are signed off (`SIGNOFF PASS bc7e_tile`, run T6; `SIGNOFF PASS bc7e`, run P9 ECO11) and our own checks pass on them, but there is no release yet: no run has gone from an empty `build/` to the end in one go.**
+**Status: the tile is signed off (`SIGNOFF PASS bc7e_tile`, run T6). The top was signed off as run P9 ECO11 at commit d4f14a9, but the self-test result register has changed since then (review row D10), and the top with the present register (run P10) has been routed but not yet taken through its ECO passes or signed off. There is no release.**
+The change makes `bist_fail` settle two cycles before `bist_done` rises and change only while `bist_done` is low, since a SoC that synchronises the two pins separately could read an old `bist_fail` with `bist_done` high; the top bench's `bist_fault` run on the SRAM model with a stuck bit (`make bench-fault`) fails on the earlier register and passes on the present one.
+Every figure of the top below is P9 ECO11's, with the earlier register.
 The tile (run T6) gives `SIGNOFF PASS bc7e_tile` (27 checks), and its flow and ECO rebuilt the same netlist, parasitics and views from an empty `build/` three times (commits bdae433, 5aa2068 and 3698ad9).
 The top (run P9) has its own clock structure, rows with a repeater in the channels beside the south tiles, and ECO passes on its routed database; the eleventh (P9 ECO11, on the ninth, which went on the seventh) is the flow's final database and gives `SIGNOFF PASS bc7e` (30 checks) at commit d4f14a9: setup +2.8 ps at SS, hold +8.6 ps at FF, no pin over the slew limit, DRC and LVS clean (runs/top_route.rst).
 The eleventh pass took one hold buffer off each of 12 inputs of the texel port whose setup was short and whose hold had room, so that flat timing, which counts the port budgets from the mean arrival of all registers, tiles included, now passes (+1.2 ps at SS, where P9 ECO9 missed by 5.1 ps).
@@ -33,7 +35,7 @@ Each figure below names the run that gave it; runs/runs.rst gives each run's com
 | Top DRC | no class of error beyond a stock block's | pass, 0 violations beyond the stock markers | P9 ECO11 sign-off |
 | Top's own cells | planned 14,000 | 14,361 logic cells from synthesis (15,372 in all); 29,294 placed, 4,435.0 um2, recorded in runs/signoff.csv | P9 ECO11 sign-off |
 | Die | 704.912 x 365.12 um at most | 704.9 x 365.1 um, channels 9.97 to 10.03 um | P9 ECO11, floorplan targets |
-| Shift and functional IR at 1.25 times | at most 3% per rail | shift 1.50% VDD, 1.39% VSS; functional 1.51% VDD, 1.42% VSS (406.1 mW) | P9 ECO11 with T6, own IR checks |
+| Shift and functional IR at 1.25 times | at most 3% per rail | shift 1.50% VDD, 1.39% VSS (estimate from an assumed 0.5 toggles a shift on every net; the check now reads the scan shift simulation's VCD, not yet run on a final netlist); functional 1.51% VDD, 1.42% VSS (406.1 mW) | P9 ECO11 with T6, own IR checks |
 | SLVT share | at most 25% of cells | tile 12.3%, top 0.0%, partition 11.8% | P9 ECO11 with T6, vt_share |
 | Scan chains | at most 300 flops, within one level | 450 chains at the top and 54 in the tile, longest 271, 0 errors | P9 ECO11 with T6, scan-chain description |
 | Flat timing, both levels | met in every mode at SS and FF | pass: func setup +1.2 ps at SS on a texel input against the mean of all registers, tiles included (P9 ECO9: -5.1 ps); setup into the tiles +6.7 ps, hold out of the tiles +0.3 ps at FF, into them +2.9 ps, test-mode hold +6.7 ps; no endpoint unchecked (P9 ECO5: hold out of tile N1 -1.5 ps) | P9 ECO11 with T6, flat timing |
@@ -45,20 +47,22 @@ Each figure below names the run that gave it; runs/runs.rst gives each run's com
 ## What is closed and what is open
 
 Closed:
-- the reference model and the RTL of every unit at full size, frozen at commit 5891ba1 with two later changes for reasons from the runs (review rows D7 and D8 in `doc/design_review.rst`);
+- the reference model and the RTL of every unit at full size, frozen at commit 5891ba1 with two later changes for reasons from the runs (review rows D7 and D8 in `doc/design_review.rst`) and one for the order of the self-test's result pins (row D10);
 - testbenches of both levels written from the interface document, every run passing, coverage 100% at both levels, mutants within the bars;
 - constraints by mode for both levels, with a written reason for each exception;
 - the tile T6: routed, its ECO, `SIGNOFF PASS bc7e_tile` (27 checks), also from an empty `build/`, and its views written one corner a session;
 - the top's clock structure (a repeater trunk, a spoke to each tile pin, the register tree under its own root): registers 766 ps after `clk` at SS against 1,006 ps before, port skew and each tile's lag behind its station within their bars;
 - the top's slew: rows with their rails in the channels beside the south tiles and a repeater on each net across them whose slew was near the limit, no pin over at any corner on P9 ECO11;
-- the top P9 ECO11: `SIGNOFF PASS bc7e` (30 checks: DRC, LVS, routing, grid, IR, power, slack, electrical, clocks, equivalence, gate-level runs, mutants and the rest), and `runs/signoff.csv` renewed from that run;
+- the top P9 ECO11 at commit d4f14a9, with the earlier self-test result register: `SIGNOFF PASS bc7e` (30 checks: DRC, LVS, routing, grid, IR, power, slack, electrical, clocks, equivalence, gate-level runs, mutants and the rest), and `runs/signoff.csv` renewed from that run;
 - the top's hold: each ECO route moves the long texel and test-pin nets by 10 to 30 ps (P9 ECO8 lost 20.8 ps of the test modes' launch reference that way), so the last pass went back to P9 ECO7, the best state in our own session, and gave its one slew miss a repeater, with guarded test-mode sessions after it, and the eleventh pass took the hold buffers that the routed texel inputs no longer needed off the ports whose setup was short (runs/top_route.rst);
 - our own checks on P9 ECO11, every one passing: flat timing, clock latency, scan chains, SLVT share, floorplan targets, shift and functional IR, four-state reset and scan shift simulations, each seen to fail on a bad input; `make handoff` and the model comparison script.
 
-Open (`signoff/pending` is empty, since every sign-off check and every check of our own passes on T6 and P9 ECO11):
-- release 1.0: no run yet from an empty `build/` through the top in one go; the tile takes about three hours and the top's layout with its ECO passes (the first to seventh, the ninth and the eleventh) about nine more, longer than a session, so the sixth run from an empty folder (started at commit 3698ad9, runs/release.rst), which rebuilt the tile identically and gave `SIGNOFF PASS bc7e_tile` again and repeated the top's layout and first ECO pass, but not the second (its test-mode sessions differ from P9 ECO2's by up to 2.7 ps), cannot reach the top's sign-off in one session, and there is no release commit;
+Open (`signoff/pending` lists what the top at this commit has not passed):
+- the top with the present self-test result register: run P10 (`make top-final` at commit 1709bfd) is routed with no router violation, and sign-off's timing on it before its ECO passes gives setup -35.1 ps at SS on a texel input, test-mode hold -131.3 ps on `scan_in` and 235 pins over the slew limit, much as routed P9 did (runs/top_route.rst); its ECO passes, its sign-off and our own checks on it have not run;
+- shift IR from the scan shift simulation's VCD (`make checks` now runs it that way): not yet measured on a final netlist;
+- release 1.0: no run yet from an empty `build/` through the top in one go; the tile takes about three hours and the top's layout with its ECO passes (the first to seventh, the ninth and the eleventh) about nine more, longer than a session, so the sixth run from an empty folder (started at commit 3698ad9, runs/release.rst), which rebuilt the tile identically and gave `SIGNOFF PASS bc7e_tile` again and repeated the top's layout and first ECO pass, but not the second (its test-mode sessions differ from P9 ECO2's by up to 2.7 ps), cannot reach the top's sign-off in one session, and there is no release commit; the seventh (on a new machine, commit 1709bfd) rebuilt the tile with T6's sign-off figures and `SIGNOFF PASS bc7e_tile`, and had routed the new top P10 when its session ended (runs/release.rst);
 - the hand-off views: `make handoff` built them from T6 and P9 ECO11 in the main build (every model comparison passes, runs/release.rst), but not yet from a release run;
-- `make top-final` from the committed files does not rebuild P9 ECO11 itself: each ECO pass of the main build ran with the repair script of its own commit, and that script has changed since the second pass (re-run on P9 ECO2's own database, the script of P9 ECO2's commit repeats its report byte for byte, the present one does not; runs/release.rst), so a top rebuilt from an empty `build/` is a different layout that needs its own sign-off;
+- `make top-final` from the committed files does not rebuild P9 ECO11, which the new top P10 replaces: each ECO pass of the main build ran with the repair script of its own commit, and that script has changed since the second pass (re-run on P9 ECO2's own database, the script of P9 ECO2's commit repeats its report byte for byte, the present one does not; runs/release.rst), so a top rebuilt from an empty `build/` is a different layout that needs its own sign-off;
 - a weakness, not a miss: flat timing passes on P9 ECO11 by thin margins (setup +1.2 ps at SS on `s_axis_tdata[54]`, whose capture hold left no room for a buffer less; hold out of the tiles +0.3 ps at FF), and the eleventh pass's route moved that untouched hold path by 1.1 ps, so a release run of the same passes can come out on either side.
 
 ## Using it
@@ -70,12 +74,13 @@ Tools the project needs, all on the build machine: `signoff` (the project's sign
 | `bash .ci/run` | the test command: lock, benches, mutants and coverage at both levels, the tile's placement and the top's floorplan on the floorplanned tile's views, early sign-off at both levels, floorplan, scan, supply and grid checks, ending in one `N passed, N failed` line |
 | `make tile-eco`, `make tile-views` | the tile to GDS with its ECO stage, then its LEF, Liberty for each corner (one session a corner) and GDS |
 | `make top-final` | the top to GDS on those views, with its ECO passes (the first to seventh, then the ninth on the seventh and the eleventh on the ninth) |
+| `make bench-fault` | the top bench's `bist_fault` run on the SRAM model with the stuck bit of `tests/faults` |
 | `make checks` | our own checks: scan-chain description, four-state reset and scan shift simulations, SLVT share, floorplan targets, shift and functional IR, flat timing and clock latency |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty and SDC per mode and corner, netlists, SPEF, scan chains, IR maps, manifest) |
 | `make signoff` | all of the above from a clean checkout, `signoff run` at both levels and `make checks` (scripts/signoff.sh); `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 
 `build/` holds every result and is never committed; a stage is redone when the content of its inputs changes, not their dates (scripts/restamp.py).
-The test command took 1,019 s in CI at commit 431c2d7.
+The test command took 1,089 s in CI at commit 89bdf3d, before the `bist_fault` step was added.
 
 ## Documents
 
