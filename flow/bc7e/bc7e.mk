@@ -103,6 +103,7 @@ define top_eco_pass
 	    $(if $(11),ECO_GUARD_PINS=$(1)/guard_pins.txt ECO_MEND_HOLD_MARGIN=$(11)) \
 	    $(if $(12),ECO_GUARD_CLEAR=$(12)) \
 	    ECO_ROOM=$(1)/port_room.txt ECO_UNHOLD_SETUP=$(ECO_UNHOLD_SETUP) ECO_UNHOLD_FLOOR=$(ECO_UNHOLD_FLOOR) \
+	    ECO_SKEW_REGISTERS="$(ECO_SKEW_REGISTERS)" ECO_SKEW_CELL=$(ECO_SKEW_CELL) ECO_SKEW_SETUP=$(ECO_SKEW_SETUP) \
 	    > /dev/null || exit 1; \
 	  previous=$$out; \
 	done; \
@@ -151,6 +152,13 @@ ECO_GUARD_SLACK := 50
 # their hold in func and capture stays at ECO_UNHOLD_FLOOR ps or more.
 ECO_UNHOLD_SETUP := 20
 ECO_UNHOLD_FLOOR := 15
+# The skew step (flow/bc7e/eco_repair.tcl): buffers ahead of the clock pin of
+# each register named here, one at a time until setup at its data input
+# reaches ECO_SKEW_SETUP ps at SS, within the hold and launch room. The
+# names are patterns, with ? for the dollar sign.
+ECO_SKEW_REGISTERS := u_distributor.s_axis_tready?_DFF_PN0_
+ECO_SKEW_CELL := BUFx2_ASAP7_75t_R
+ECO_SKEW_SETUP := 10
 
 # Second pass, on the first pass's routed result
 # Run P9 took ten more passes to close (flow/bc7e/eco_p9.mk), each the answer
@@ -170,9 +178,13 @@ ECO_UNHOLD_FLOOR := 15
 #   uncertainty at the tiles' clock pins and at the registers behind the
 #   tiles' outputs, the hold misses within 10 ps mended by hand, and the
 #   guard's marks cleared in each session (P9's third, fourth, ninth and
-#   tenth passes).
+#   tenth passes);
+# - and, new with P10, the skew step ahead of the functional session: after
+#   the first pass s_axis_tvalid missed setup by 15.0 ps at SS into
+#   s_axis_tready's register, which no sizing mended, while the paths from
+#   that register had 113 ps and its input hold 44.6 ps at FF.
 TOP_ECO2 := $(TOP_BUILD)/eco2
-TOP_ECO2_STEPS := channels:slow func:slow+fast guard:slow shift:fast capture:fast
+TOP_ECO2_STEPS := channels:slow skew:slow+fast func:slow+fast guard:slow shift:fast capture:fast
 
 $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco1.odb $(TOP_ECO_INPUTS) flow/bc7e/eco_channels.tcl
 	$(call top_eco_pass,$(TOP_ECO2),$(TOP_BUILD)/eco1,$(TOP_ECO2_STEPS),$(TOP_BUILD)/eco2,1,1,15,10,10,,10,1)

@@ -65,6 +65,12 @@ if {$mode eq "unhold"} {
   set mode func
   set action unhold
 }
+# ECO_MODE skew: the functional constraints at the slow and fast corners,
+# and a later clock for each register in ECO_SKEW_REGISTERS (below).
+if {$mode eq "skew"} {
+  set mode func
+  set action skew
+}
 if {$mode ne "func" && [llength $corners] != 1} {
   utl::error FLW 953 "A test mode's session takes one corner, not $corners."
 }
@@ -294,6 +300,100 @@ if {$action eq "room" || $action eq "unhold"} {
     unhold_step $corners
     slack_line "$mode after" $corners
   }
+  if {$clear_guard} {
+    clear_dont_touch
+  }
+  write_db $::env(ECO_OUT)
+  exit
+}
+
+# Useful skew
+# A register whose data input misses setup at SS while the paths that it
+# launches have room takes its clock later: a buffer (ECO_SKEW_CELL) goes
+# ahead of its clock pin, fed from its leaf's net, one at a time until setup
+# at its data input reaches ECO_SKEW_SETUP (ps) at SS, up to four. A buffer
+# that leaves hold at the data input under ECO_FUNC_HOLD_MARGIN at FF, or
+# setup from the register under ECO_SKEW_SETUP at SS, comes out again.
+# s_axis_tready's register takes s_axis_tvalid through the ready logic and
+# was clocked about 100 ps before the ports' reference register, so its input
+# setup stayed at -15.0 ps at SS after P10's first pass (repair_timing found
+# nothing to size), while the paths from it had 113 ps and its input hold
+# 44.6 ps at FF.
+proc worst_path_slack {args} {
+  set worst 1e30
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc register_slacks {reg} {
+  set d [get_pins -of_objects $reg -filter "name == D"]
+  set clk [get_pins -of_objects $reg -filter "name == CLK"]
+  if {[llength $d] != 1 || [llength $clk] != 1} {
+    utl::error FLW 934 "[get_full_name $reg] has no single D and CLK pin."
+  }
+  return [list [worst_path_slack -to $d -path_delay max] [worst_path_slack -to $d -path_delay min] \
+    [worst_path_slack -from $clk -path_delay max]]
+}
+# The registers are given as patterns, since their names hold a dollar
+# sign that make would take for a variable.
+proc skew_register {pattern cell target hold_margin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set found {}
+  foreach candidate [$block getInsts] {
+    if {[string match $pattern [$candidate getName]]} { lappend found $candidate }
+  }
+  if {[llength $found] != 1 || $master eq "NULL"} {
+    utl::error FLW 935 "[llength $found] registers match $pattern, and the skew step wants one; cell $cell."
+  }
+  set inst [lindex $found 0]
+  set name [$inst getName]
+  set reg [sta::find_instance $name]
+  set added 0
+  while {$added < 4} {
+    lassign [register_slacks $reg] setup_in hold_in setup_out
+    utl::info FLW 936 [format "%s: setup %.1f ps in, %.1f ps out at SS, hold %.1f ps in at FF, %d buffers ahead of its clock." \
+      $name $setup_in $setup_out $hold_in $added]
+    if {$setup_in >= $target} break
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set index "[file tail [file rootname $::env(ECO_OUT)]]_[incr ::skew_buffers]"
+    set buffer [odb::dbInst_create $block $master skew_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block skew_net_$index]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    refresh_parasitics $::corners
+    lassign [register_slacks $reg] setup_in2 hold_in2 setup_out2
+    if {$hold_in2 < $hold_margin || $setup_out2 < $target} {
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      refresh_parasitics $::corners
+      utl::info FLW 937 [format "%s: the buffer would leave hold %.1f ps in at FF and setup %.1f ps out at SS; taken out." \
+        $name $hold_in2 $setup_out2]
+      break
+    }
+    incr added
+  }
+}
+if {$action eq "skew"} {
+  set ::skew_buffers 0
+  foreach pattern $::env(ECO_SKEW_REGISTERS) {
+    skew_register $pattern $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_SETUP) $::env(ECO_FUNC_HOLD_MARGIN)
+  }
+  slack_line "$mode after" $corners
+  report_checks -path_delay max -group_path_count 5 -format end > $::env(ECO_REPORT)
   if {$clear_guard} {
     clear_dont_touch
   }
