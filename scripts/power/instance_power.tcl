@@ -82,19 +82,39 @@ if {[info exists rate]} {
   set activity "assumed, every net but the clocks toggles $rate per cycle of [get_name $clock]"
 } else {
   # A scope that misses the design leaves the timer's defaults in place.
+  # This timer carries activity forward from the ports and the registers
+  # only, so the outputs of a cell without a Liberty function (the tile's
+  # view and the SRAM at the top) and the cells that only such outputs
+  # drive are never reached: their activity stays unknown and their power
+  # zero, though the simulation gives it (read_vcd maps the top's 1,661 such
+  # output pins on P10, 1,464 of them the tiles'). Their instances take the
+  # assumed rate below, and the check counts the pins that are reached.
+  # Either way the timer gives the tiles' instances no power at the top,
+  # switching on the nets that they drive included: on routed P10 those are
+  # 1,509 nets with 3.06 pF of wire, about 0.06 mW at 0.5 toggles a shift.
   set pins 0
   set annotated 0
+  set unreached_pins 0
+  set unreached {}
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     if {[llength [get_property $pin clocks]]} continue
     incr pins
-    if {[lindex [get_property $pin activity] 2] in {user vcd saif}} {
+    set origin [lindex [get_property $pin activity] 2]
+    if {$origin in {user vcd saif}} {
       incr annotated
+    } elseif {$origin eq "unknown"} {
+      incr unreached_pins
+      dict set unreached [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
-  if {$annotated < 0.95 * $pins} {
-    error "$activity gives the activity of $annotated of $pins output pins under $::env(POWER_SCOPE)"
+  set reached [expr {$pins - $unreached_pins}]
+  if {$annotated < 0.95 * $reached} {
+    error "$activity gives the activity of $annotated of the $reached output pins that the timer reaches under $::env(POWER_SCOPE)"
   }
-  set activity "simulated, $activity under $::env(POWER_SCOPE), $annotated of $pins output pins"
+  set activity "simulated, $activity under $::env(POWER_SCOPE), $annotated of $reached output pins reached"
+  if {$unreached_pins} {
+    append activity "; $unreached_pins output pins on [dict size $unreached] instances not reached, which take 0.5 toggles a cycle of [get_name $clock]"
+  }
 }
 puts "registers on [get_name $clock]: [llength $flops]"
 
@@ -115,15 +135,10 @@ set table [open $::env(POWER_TABLE) w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\twindow"
 set totals {0.0 0.0 0.0 0.0}
 set unknown {}
-foreach inst [sta::network_leaf_instances] {
+proc table_row {inst} {
+  global table totals phases scene
   set cell [get_property $inst ref_name]
   set pins [get_pins -quiet -of_objects $inst]
-  if {[$inst liberty_cell] eq "NULL"} {
-    if {[llength $pins]} {
-      lappend unknown $cell
-    }
-    continue
-  }
   set power [sta::instance_power $inst $scene]
   if {[catch {expr [join $power +]}]} {
     error "the timer gives [get_full_name $inst] no finite power: $power"
@@ -142,6 +157,31 @@ foreach inst [sta::network_leaf_instances] {
     }
   }
   puts $table [join [list [string map {\\ {}} [get_full_name $inst]] $cell {*}$power $window] \t]
+}
+set assumed {}
+foreach inst [sta::network_leaf_instances] {
+  if {[$inst liberty_cell] eq "NULL"} {
+    if {[llength [get_pins -quiet -of_objects $inst]]} {
+      lappend unknown [get_property $inst ref_name]
+    }
+    continue
+  }
+  if {[info exists unreached] && [dict exists $unreached [get_full_name $inst]]} {
+    lappend assumed $inst
+    continue
+  }
+  table_row $inst
+}
+# The instances that the propagation does not reach, at the assumed rate
+if {[llength $assumed]} {
+  set_power_activity -global -activity 0.5 -duty 0.5 -clock $clock
+  set assumed_power 0.0
+  foreach inst $assumed {
+    table_row $inst
+    set assumed_power [expr {$assumed_power + [lindex [sta::instance_power $inst $scene] 3]}]
+  }
+  puts [format "%d instances not reached by the propagation, at 0.5 toggles a cycle: %.3f mW" \
+    [llength $assumed] [expr {$assumed_power * 1e3}]]
 }
 close $table
 if {[llength $unknown]} {
