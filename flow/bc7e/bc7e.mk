@@ -104,6 +104,7 @@ define top_eco_pass
 	    $(if $(12),ECO_GUARD_CLEAR=$(12)) \
 	    ECO_ROOM=$(1)/port_room.txt ECO_UNHOLD_SETUP=$(ECO_UNHOLD_SETUP) ECO_UNHOLD_FLOOR=$(ECO_UNHOLD_FLOOR) \
 	    ECO_SKEW_REGISTERS="$(ECO_SKEW_REGISTERS)" ECO_SKEW_CELL=$(ECO_SKEW_CELL) ECO_SKEW_SETUP=$(ECO_SKEW_SETUP) \
+	    ECO_SKEW_MAX=$(ECO_SKEW_MAX) \
 	    > /dev/null || exit 1; \
 	  previous=$$out; \
 	done; \
@@ -159,6 +160,8 @@ ECO_UNHOLD_FLOOR := 15
 ECO_SKEW_REGISTERS := u_distributor.s_axis_tready?_DFF_PN0_
 ECO_SKEW_CELL := BUFx2_ASAP7_75t_R
 ECO_SKEW_SETUP := 10
+# at most this many buffers a register; four where empty
+ECO_SKEW_MAX :=
 
 # Second pass, on the first pass's routed result
 # Run P9 took ten more passes to close (flow/bc7e/eco_p9.mk), each the answer
@@ -189,8 +192,32 @@ TOP_ECO2_STEPS := channels:slow skew:slow+fast func:slow+fast guard:slow shift:f
 $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco1.odb $(TOP_ECO_INPUTS) flow/bc7e/eco_channels.tcl
 	$(call top_eco_pass,$(TOP_ECO2),$(TOP_BUILD)/eco1,$(TOP_ECO2_STEPS),$(TOP_BUILD)/eco2,1,1,15,10,10,,10,1)
 
+# Third pass, on the second pass's routed result
+# Sign-off's timing groups on P10 ECO2 found every hold met (+4.0 ps), one
+# pin over the slew limit at SS (0.326 ns), setup -34.9 ps at SS on
+# s_axis_tuser into port_open_q and -17.8 ps into s_axis_tready, and
+# s_axis_tready's register 54.5 ps after the port registers' mean clock
+# arrival at SS, over the 50 ps bar. The capture session had put two hold
+# buffers on s_axis_tuser's net ahead of its fork (94 ps at SS), whose
+# routed hold in capture then had 57.6 ps at FF, and the guard (paths within
+# 50 ps) had not covered those paths. This pass runs P9's eleventh pass's
+# room and unhold steps (hold buffers off the input ports under 20 ps of
+# setup while 15 ps of hold stays in both modes), then the skew step, which
+# now takes out the two buffers of the second pass and puts back at most
+# one, then the functional session for the slew pin, the guard at 100 ps, so
+# that no test-mode buffer goes on a path within two such buffers of setup,
+# and the guarded test-mode sessions.
+TOP_ECO3 := $(TOP_BUILD)/eco3
+TOP_ECO3_STEPS := room:fast unhold:slow+fast skew:slow+fast func:slow+fast guard:slow shift:fast capture:fast
+# private: a prerequisite built in the same run keeps its own settings
+$(TOP_BUILD)/eco3.odb: private ECO_GUARD_SLACK := 100
+$(TOP_BUILD)/eco3.odb: private ECO_SKEW_MAX := 1
+
+$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco2.odb $(TOP_ECO_INPUTS) flow/bc7e/eco_channels.tcl flow/bc7e/eco_unhold.tcl
+	$(call top_eco_pass,$(TOP_ECO3),$(TOP_BUILD)/eco2,$(TOP_ECO3_STEPS),$(TOP_BUILD)/eco3,1,1,15,10,10,,10,1)
+
 # What sign-off and the hand-off read: the last pass's result
-TOP_LAST_ECO := eco2
+TOP_LAST_ECO := eco3
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_LAST_ECO).odb
 	for ext in odb gds v spef sdc; do cp -p $(TOP_BUILD)/$(TOP_LAST_ECO).$$ext $(TOP_BUILD)/final.$$ext || exit 1; done
 

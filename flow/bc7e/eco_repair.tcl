@@ -311,7 +311,9 @@ if {$action eq "room" || $action eq "unhold"} {
 # A register whose data input misses setup at SS while the paths that it
 # launches have room takes its clock later: a buffer (ECO_SKEW_CELL) goes
 # ahead of its clock pin, fed from its leaf's net, one at a time until setup
-# at its data input reaches ECO_SKEW_SETUP (ps) at SS, up to four. A buffer
+# at its data input reaches ECO_SKEW_SETUP (ps) at SS, up to ECO_SKEW_MAX
+# (four if not given). The buffers that an earlier pass put there come out
+# first, so that each pass sets the delay afresh. A buffer
 # that leaves hold at the data input under ECO_FUNC_HOLD_MARGIN at FF, or
 # setup from the register under ECO_SKEW_SETUP at SS, comes out again.
 # s_axis_tready's register takes s_axis_tvalid through the ready logic and
@@ -335,9 +337,30 @@ proc register_slacks {reg} {
   return [list [worst_path_slack -to $d -path_delay max] [worst_path_slack -to $d -path_delay min] \
     [worst_path_slack -from $clk -path_delay max]]
 }
+# The skew buffers ahead of a register's clock pin, taken out: each drives
+# only the next one or the pin.
+proc take_out_skew {inst} {
+  set iterm [$inst findITerm CLK]
+  set removed 0
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match skew_* [$driver getName]] || [llength [$net getITerms]] != 2} break
+    set upstream [[$driver findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $iterm connect $upstream
+    incr removed
+  }
+  return $removed
+}
 # The registers are given as patterns, since their names hold a dollar
 # sign that make would take for a variable.
-proc skew_register {pattern cell target hold_margin} {
+proc skew_register {pattern cell target hold_margin most} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set found {}
@@ -350,8 +373,16 @@ proc skew_register {pattern cell target hold_margin} {
   set inst [lindex $found 0]
   set name [$inst getName]
   set reg [sta::find_instance $name]
+  set removed [take_out_skew $inst]
+  if {$removed} {
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    refresh_parasitics $::corners
+    utl::info FLW 938 "$name: $removed skew buffers of an earlier pass taken out."
+  }
   set added 0
-  while {$added < 4} {
+  while {$added < $most} {
     lassign [register_slacks $reg] setup_in hold_in setup_out
     utl::info FLW 936 [format "%s: setup %.1f ps in, %.1f ps out at SS, hold %.1f ps in at FF, %d buffers ahead of its clock." \
       $name $setup_in $setup_out $hold_in $added]
@@ -361,6 +392,9 @@ proc skew_register {pattern cell target hold_margin} {
     lassign [$iterm getAvgXY] found x y
     set index "[file tail [file rootname $::env(ECO_OUT)]]_[incr ::skew_buffers]"
     set buffer [odb::dbInst_create $block $master skew_$index]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 939 "An instance skew_$index is there already."
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block skew_net_$index]
@@ -389,8 +423,12 @@ proc skew_register {pattern cell target hold_margin} {
 }
 if {$action eq "skew"} {
   set ::skew_buffers 0
+  set most 4
+  if {[info exists ::env(ECO_SKEW_MAX)] && $::env(ECO_SKEW_MAX) ne ""} {
+    set most $::env(ECO_SKEW_MAX)
+  }
   foreach pattern $::env(ECO_SKEW_REGISTERS) {
-    skew_register $pattern $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_SETUP) $::env(ECO_FUNC_HOLD_MARGIN)
+    skew_register $pattern $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_SETUP) $::env(ECO_FUNC_HOLD_MARGIN) $most
   }
   slack_line "$mode after" $corners
   report_checks -path_delay max -group_path_count 5 -format end > $::env(ECO_REPORT)
