@@ -86,6 +86,9 @@ top_eco_flow = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bc7e/config.
 ECO_UPPER_LAYERS := M4-M7
 ECO_UPPER_RC_LAYER := M5
 ECO_UPPER_ADJUSTMENT :=
+# Input ports whose chain of buffers counts with the nets across a row of
+# tiles (flow/bc7e/eco_nets.tcl); none unless a pass names them
+ECO_UPPER_PORTS :=
 define top_eco_pass
 	mkdir -p $(1)/orfs/results/asap7/bc7e/base
 	previous=$(2).odb; index=0; \
@@ -104,7 +107,7 @@ define top_eco_pass
 	    $(if $(12),ECO_GUARD_CLEAR=$(12)) \
 	    ECO_ROOM=$(1)/port_room.txt ECO_UNHOLD_SETUP=$(ECO_UNHOLD_SETUP) ECO_UNHOLD_FLOOR=$(ECO_UNHOLD_FLOOR) \
 	    ECO_SKEW_REGISTERS="$(ECO_SKEW_REGISTERS)" ECO_SKEW_CELL=$(ECO_SKEW_CELL) ECO_SKEW_SETUP=$(ECO_SKEW_SETUP) \
-	    ECO_SKEW_MAX=$(ECO_SKEW_MAX) \
+	    ECO_SKEW_MAX=$(ECO_SKEW_MAX) ECO_UPPER_PORTS="$(ECO_UPPER_PORTS)" \
 	    > /dev/null || exit 1; \
 	  previous=$$out; \
 	done; \
@@ -112,13 +115,15 @@ define top_eco_pass
 	if [ $(6) = 1 ]; then \
 	  $(call top_eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/bc7e/eco_upper.tcl RUN_LOG_NAME_STEM=eco_upper \
 	    ECO_IN=$(1)/repaired.odb ECO_OUT=$(1)/upper.odb ECO_ROUTED=$(2).odb ECO_UPPER_LAYERS=$(ECO_UPPER_LAYERS) \
-	    ECO_UPPER_RC_LAYER=$(ECO_UPPER_RC_LAYER) ECO_UPPER_ADJUSTMENT="$(ECO_UPPER_ADJUSTMENT)" > /dev/null || exit 1; \
+	    ECO_UPPER_RC_LAYER=$(ECO_UPPER_RC_LAYER) ECO_UPPER_ADJUSTMENT="$(ECO_UPPER_ADJUSTMENT)" \
+	    ECO_UPPER_PORTS="$(ECO_UPPER_PORTS)" > /dev/null || exit 1; \
 	else cp $(1)/repaired.odb $(1)/upper.odb; fi
 	rm -f $(1)/retry_*.odb; input=$(1)/upper.odb; \
 	for attempt in 1 2 3; do \
 	  $(call top_eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/bc7e/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt \
 	    ECO_IN=$$input ECO_ROUTED=$(2).odb ECO_UPPER=$(6) ECO_RETRY=$(1)/retry_$$attempt.odb \
-	    ECO_OUT=$(1)/orfs/results/asap7/bc7e/base/6_1_fill.odb ECO_DRC=$(1)/eco_drc.rpt > /dev/null && break; \
+	    ECO_OUT=$(1)/orfs/results/asap7/bc7e/base/6_1_fill.odb ECO_DRC=$(1)/eco_drc.rpt \
+	    ECO_UPPER_PORTS="$(ECO_UPPER_PORTS)" > /dev/null && break; \
 	  if [ $$attempt = 3 ] || [ ! -f $(1)/retry_$$attempt.odb ]; then exit 1; fi; \
 	  input=$(1)/retry_$$attempt.odb; \
 	done
@@ -207,11 +212,18 @@ $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco1.odb $(TOP_ECO_INPUTS) flow/bc7e/eco_cha
 # one, then the functional session for the slew pin, the guard at 100 ps, so
 # that no test-mode buffer goes on a path within two such buffers of setup,
 # and the guarded test-mode sessions.
+# Without the second pass's skew buffers s_axis_tvalid misses setup into
+# s_axis_tready's register by about 50 ps at SS, since its path runs 250 um
+# along the spine from the west edge on the lower layers (two runs of 110
+# and 140 um, 86 and 114 ps), and one buffer is all that the port skew bar
+# leaves. So the chains of buffers after s_axis_tvalid and s_axis_tuser are
+# routed on the upper layers with the nets across a row of tiles.
 TOP_ECO3 := $(TOP_BUILD)/eco3
 TOP_ECO3_STEPS := room:fast unhold:slow+fast skew:slow+fast func:slow+fast guard:slow shift:fast capture:fast
 # private: a prerequisite built in the same run keeps its own settings
 $(TOP_BUILD)/eco3.odb: private ECO_GUARD_SLACK := 100
 $(TOP_BUILD)/eco3.odb: private ECO_SKEW_MAX := 1
+$(TOP_BUILD)/eco3.odb: private ECO_UPPER_PORTS := s_axis_tvalid s_axis_tuser
 
 $(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco2.odb $(TOP_ECO_INPUTS) flow/bc7e/eco_channels.tcl flow/bc7e/eco_unhold.tcl
 	$(call top_eco_pass,$(TOP_ECO3),$(TOP_BUILD)/eco2,$(TOP_ECO3_STEPS),$(TOP_BUILD)/eco3,1,1,15,10,10,,10,1)

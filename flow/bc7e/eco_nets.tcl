@@ -58,6 +58,48 @@ proc name_port_nets {block} {
 # The forwarded clock's net to shift_ph0_out is a clock net and keeps its
 # route: rerouted in P9's third pass, it put the pin's edge 84.6 ps later
 # and broke the test modes' output hold.
+# Port trunks
+# The texel port's control inputs enter on the west edge and run about 250 um
+# along the spine to the distributor through a chain of repeaters, and on
+# P10 after its second pass two of those runs on s_axis_tvalid's path (110
+# and 140 um) took 86 and 114 ps at SS, so that its setup into
+# s_axis_tready's register missed. With ECO_UPPER_PORTS the nets after each
+# named port's first buffer, along its chain of buffers up to the first
+# other cell or fork, count as nets across a row of tiles: their drivers are
+# upsized, the repair sessions estimate them as upper-layer wires, and they
+# are routed on the upper layers. The port's own net keeps its route to the
+# pin.
+proc port_trunk_nets {block ports} {
+  set nets {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 918 "No port $name for ECO_UPPER_PORTS."
+    }
+    set net [$bterm getNet]
+    set first 1
+    while {1} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      set out "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+      }
+      if {$out eq "NULL"} break
+      if {!$first} { lappend nets $net }
+      set first 0
+      set net $out
+    }
+    if {!$first} { lappend nets $net }
+  }
+  return $nets
+}
+
 proc crossing_nets {block} {
   set rows {}
   foreach inst [$block getInsts] {
@@ -74,6 +116,18 @@ proc crossing_nets {block} {
       if {[$box yMin] <= [lindex $row 0] && [$box yMax] >= [lindex $row 1]} {
         lappend nets $net
         break
+      }
+    }
+  }
+  if {[info exists ::env(ECO_UPPER_PORTS)] && $::env(ECO_UPPER_PORTS) ne ""} {
+    set known [dict create]
+    foreach net $nets {
+      dict set known [$net getName] 1
+    }
+    foreach net [port_trunk_nets $block $::env(ECO_UPPER_PORTS)] {
+      if {![dict exists $known [$net getName]]} {
+        lappend nets $net
+        dict set known [$net getName] 1
       }
     }
   }
