@@ -315,7 +315,9 @@ Functional power comes from the testbench's sustained workload of noisy, high-de
 In ``shift`` the shift energy of each group is counted within the group's 2.5 ns quarter period, for each group in turn.
 The shift activity now comes from the scan shift simulation of the final netlists, which dumps every cell pin of the top and of one tile over ten shift periods with random data in every chain.
 That simulation has no delays, so it counts no glitches.
-No final netlist of this design has been analysed that way yet, so the ``shift`` row above is an estimate from the assumed rate.
+No final netlist of the present design has been analysed that way yet, so the ``shift`` row above is an estimate from the assumed rate.
+On routed P10, the top with the present self-test register before its ECO passes, the check read its own scan shift simulation and gave 1.32% on VDD and 1.22% on VSS in window 0 (110.7 mW at 1.25 times).
+The timer carries no activity forward from an output without a Liberty function, so the 142 instances at the top that only the tiles' and the SRAM's outputs drive take the assumed rate (0.43 mW), and it counts no power on the nets that the tiles drive (1,509 nets, 3.06 pF of wire, about 0.06 mW at that rate).
 The VDD maps of both modes for P9 ECO11 with T6 (``runs/ir_func_VDD.png`` and ``runs/ir_shift_VDD.png``, from ``make handoff``) show the drop in 2 um bins.
 
 Hand-off views
@@ -386,5 +388,5 @@ Some figures rest on estimates:
 - The SRAM (``fakeram7_128x64``) has an abstract timing model at the typical corner only, which sign-off uses at SS and FF with a 10% derate on its arcs. Timing through the SRAM is an estimate at all corners.
 - The SRAM model has no power, and the power and IR figures count it at an assumed 2 mW, read every cycle.
 - The SRAM has no layout in the kit, and the GDS holds an empty cell in its place.
-- The ``shift`` IR figure of P9 ECO11 comes from an assumed activity of 0.5 on every net at each shift. The check now reads the VCD of the scan shift simulation, which has no delays and so counts no glitches.
+- The ``shift`` IR figure of P9 ECO11 comes from an assumed activity of 0.5 on every net at each shift. The check now reads the VCD of the scan shift simulation, which has no delays and so counts no glitches, and keeps the assumed rate for the instances that only the tiles' and the SRAM's outputs drive.
 - The clock figures above are those of P9 ECO1; later ECO passes have not changed the tree (port skew 47.1 ps at SS in P9 ECO11's sign-off).

@@ -393,8 +393,30 @@ Overflow and DRC count stay empty until a level is routed.
      - 0
      - 199,755 with fill
      -
+   * - P10 ECO1
+     - ``bc7e``, P9's first pass on routed P10
+     - dea1b4f
+     - GDS; sign-off's slack, electrical and clocks only
+     - -15.0
+     - -19.8
+     - -48.0 at FF (texel input, test modes); func -22.8 at FF
+     - 0
+     - 0
+     -
+     -
+   * - P10 ECO2
+     - ``bc7e``, second pass: channel repeaters, upper layers, skew on ``s_axis_tready``'s register, func, guard, guarded test-mode sessions
+     - 93c37c1
+     - GDS; sign-off's slack, electrical and clocks only
+     - -34.9
+     - -64.6
+     - +4.0
+     - 0
+     - 0
+     -
+     -
 
-Runs T4 to P10: eight threads. P10's figures are sign-off's before its ECO passes. T4's, T5's, P7's, P8 ECO's, P8 ECO2's, P8 ECO3's, P9 ECO1's to P9 ECO5's, P9 ECO9's and P9 ECO11's slack and hold figures, and their DRC figures where it ran, are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
+Runs T4 to P10 ECO2: eight threads. P10's figures are sign-off's before its ECO passes; P10 ECO1's and ECO2's are sign-off's slack group on the route step's database. T4's, T5's, P7's, P8 ECO's, P8 ECO2's, P8 ECO3's, P9 ECO1's to P9 ECO5's, P9 ECO9's and P9 ECO11's slack and hold figures, and their DRC figures where it ran, are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
 Top trials before P4 ran on the tile with its tree but unrouted, and are in top_clock_tree.rst.
 
 Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P10 and their ECO passes), release.rst (the release runs), tile_names.rst (the register names behind T6's synthesis).

@@ -7,7 +7,7 @@ The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 
 ![Top routed (run P9 ECO11, from the flow's final report): 704.9 x 365.1 um, the tile placed eight times in two rows, the SRAM and the keep-out on the spine](runs/bc7e_routed_small.png)
 
-**Status: the tile is signed off (`SIGNOFF PASS bc7e_tile`, run T6). The top was signed off as run P9 ECO11 at commit d4f14a9, but the self-test result register has changed since then (review row D10), and the top with the present register (run P10) has been routed but not yet taken through its ECO passes or signed off. There is no release.**
+**Status: the tile is signed off (`SIGNOFF PASS bc7e_tile`, run T6). The top was signed off as run P9 ECO11 at commit d4f14a9, but the self-test result register has changed since then (review row D10), and the top with the present register (run P10) is in its ECO passes and not yet signed off. There is no release.**
 The change makes `bist_fail` settle two cycles before `bist_done` rises and change only while `bist_done` is low, since a SoC that synchronises the two pins separately could read an old `bist_fail` with `bist_done` high; the top bench's `bist_fault` run on the SRAM model with a stuck bit (`make bench-fault`) fails on the earlier register and passes on the present one.
 Every figure of the top below is P9 ECO11's, with the earlier register.
 The tile (run T6) gives `SIGNOFF PASS bc7e_tile` (27 checks), and its flow and ECO rebuilt the same netlist, parasitics and views from an empty `build/` three times (commits bdae433, 5aa2068 and 3698ad9).
@@ -58,9 +58,9 @@ Closed:
 - our own checks on P9 ECO11, every one passing: flat timing, clock latency, scan chains, SLVT share, floorplan targets, shift and functional IR, four-state reset and scan shift simulations, each seen to fail on a bad input; `make handoff` and the model comparison script.
 
 Open (`signoff/pending` lists what the top at this commit has not passed):
-- the top with the present self-test result register: run P10 (`make top-final` at commit 1709bfd) is routed with no router violation, and sign-off's timing on it before its ECO passes gives setup -35.1 ps at SS on a texel input, test-mode hold -131.3 ps on `scan_in` and 235 pins over the slew limit, much as routed P9 did (runs/top_route.rst); its ECO passes, its sign-off and our own checks on it have not run;
-- shift IR from the scan shift simulation's VCD (`make checks` now runs it that way): not yet measured on a final netlist;
-- release 1.0: no run yet from an empty `build/` through the top in one go; the tile takes about three hours and the top's layout with its ECO passes (the first to seventh, the ninth and the eleventh) about nine more, longer than a session, so the sixth run from an empty folder (started at commit 3698ad9, runs/release.rst), which rebuilt the tile identically and gave `SIGNOFF PASS bc7e_tile` again and repeated the top's layout and first ECO pass, but not the second (its test-mode sessions differ from P9 ECO2's by up to 2.7 ps), cannot reach the top's sign-off in one session, and there is no release commit; the seventh (on a new machine, commit 1709bfd) rebuilt the tile with T6's sign-off figures and `SIGNOFF PASS bc7e_tile`, and had routed the new top P10 when its session ended (runs/release.rst);
+- the top with the present self-test result register, run P10 (runs/top_route.rst): routed at commit 1709bfd, then ECO passes of its own (`flow/bc7e/bc7e.mk`; P9's second to eleventh passes are kept in `flow/bc7e/eco_p9.mk`, outside the build, and run from commit d4f14a9). Sign-off's timing groups found, after the first pass, setup -15.0 ps at SS, hold -48.0 ps at FF and 235 slew pins; after the second, every hold met, one slew pin (0.326 ns), setup -34.9 ps at SS on `s_axis_tuser` and `s_axis_tready`'s register 54.5 ps past the port registers' mean clock arrival (bar 50 ps). The third pass, made for those, was routing when this was written; the whole sign-off and our own checks on P10 have not run;
+- shift IR from the scan shift simulation's VCD (`make checks` now runs it that way): not yet measured on a final netlist; on routed P10 before its ECO passes it gave 1.32% VDD and 1.22% VSS (runs/top_route.rst), where P9 ECO11's 1.50% and 1.39% came from an assumed rate; the 142 instances at the top that only the tiles' and the SRAM's outputs drive keep that assumed rate, since the timer carries no activity forward from an output without a Liberty function;
+- release 1.0: no run yet from an empty `build/` through the top in one go; the tile takes about three hours and the top's layout with P10's three ECO passes (1 h 45 min to route, then 75 to 95 minutes a pass) about six more, longer than a session, so the sixth run from an empty folder (started at commit 3698ad9, runs/release.rst), which rebuilt the tile identically and gave `SIGNOFF PASS bc7e_tile` again and repeated the top's layout and first ECO pass, but not the second (its test-mode sessions differ from P9 ECO2's by up to 2.7 ps), cannot reach the top's sign-off in one session, and there is no release commit; the seventh (on a new machine, commit 1709bfd) rebuilt the tile with T6's sign-off figures and `SIGNOFF PASS bc7e_tile`, and had routed the new top P10 when its session ended (runs/release.rst);
 - the hand-off views: `make handoff` built them from T6 and P9 ECO11 in the main build (every model comparison passes, runs/release.rst), but not yet from a release run;
 - `make top-final` from the committed files does not rebuild P9 ECO11, which the new top P10 replaces: each ECO pass of the main build ran with the repair script of its own commit, and that script has changed since the second pass (re-run on P9 ECO2's own database, the script of P9 ECO2's commit repeats its report byte for byte, the present one does not; runs/release.rst), so a top rebuilt from an empty `build/` is a different layout that needs its own sign-off;
 - a weakness, not a miss: flat timing passes on P9 ECO11 by thin margins (setup +1.2 ps at SS on `s_axis_tdata[54]`, whose capture hold left no room for a buffer less; hold out of the tiles +0.3 ps at FF), and the eleventh pass's route moved that untouched hold path by 1.1 ps, so a release run of the same passes can come out on either side.
@@ -73,14 +73,14 @@ Tools the project needs, all on the build machine: `signoff` (the project's sign
 |---|---|
 | `bash .ci/run` | the test command: lock, benches, mutants and coverage at both levels, the tile's placement and the top's floorplan on the floorplanned tile's views, early sign-off at both levels, floorplan, scan, supply and grid checks, ending in one `N passed, N failed` line |
 | `make tile-eco`, `make tile-views` | the tile to GDS with its ECO stage, then its LEF, Liberty for each corner (one session a corner) and GDS |
-| `make top-final` | the top to GDS on those views, with its ECO passes (the first to seventh, then the ninth on the seventh and the eleventh on the ninth) |
+| `make top-final` | the top to GDS on those views, with its ECO passes (three for P10, each on the one before) |
 | `make bench-fault` | the top bench's `bist_fault` run on the SRAM model with the stuck bit of `tests/faults` |
 | `make checks` | our own checks: scan-chain description, four-state reset and scan shift simulations, SLVT share, floorplan targets, shift and functional IR, flat timing and clock latency |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty and SDC per mode and corner, netlists, SPEF, scan chains, IR maps, manifest) |
 | `make signoff` | all of the above from a clean checkout, `signoff run` at both levels and `make checks` (scripts/signoff.sh); `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 
 `build/` holds every result and is never committed; a stage is redone when the content of its inputs changes, not their dates (scripts/restamp.py).
-The test command took 1,089 s in CI at commit 89bdf3d, before the `bist_fault` step was added.
+The test command took 1,589 s in CI at commit dea1b4f.
 
 ## Documents
 
