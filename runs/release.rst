@@ -276,3 +276,7 @@ The tile came out with T6's sign-off figures to the last digit recorded, so its 
 P10 is the top from synthesis with the present RTL, on the same flow as P9 and the same ECO passes after it (top_route.rst).
 P10's synthesis, placement, tree, global and detailed routes and final report took 1 h 44 min (top_route.rst), with the tile's sign-off beside them, and the run then started the first ECO pass.
 The session's end stopped it there, so this run too stops short of the top's sign-off.
+
+The next session found ``build/`` in place.
+P10's first pass was finished by hand from its repaired database with the commands that make gives, its later passes were made new for P10 (``flow/bc7e/bc7e.mk``; top_route.rst) and run by make, and the top's sign-off and our own checks were run by hand on the third pass's result, so the release script itself did not go on.
+

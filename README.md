@@ -5,7 +5,7 @@ It takes RGBA8 4x4 blocks on a 256-bit AXI4-Stream port and returns one 128-bit 
 Eight identical tiles (`bc7e_tile`) each finish a block every 16 cycles; the top (`bc7e`) holds the block distributor, the pattern SRAM with its sequencer and BIST, the mask broadcast, the output collector, the clock and reset unit with four staggered scan shift phases, and the scan pipeline.
 The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 
-![Top routed (run P9 ECO11, from the flow's final report): 704.9 x 365.1 um, the tile placed eight times in two rows, the SRAM and the keep-out on the spine](runs/bc7e_routed_small.png)
+![Top routed (run P10 ECO3, from the flow's final report): 704.9 x 365.1 um, the tile placed eight times in two rows, the SRAM and the keep-out on the spine](runs/bc7e_routed_small.png)
 
 **Status: the tile is signed off (`SIGNOFF PASS bc7e_tile`, run T6). The top was signed off as run P9 ECO11 at commit d4f14a9, but the self-test result register has changed since then (review row D10), and the top with the present register (run P10) is in its ECO passes and not yet signed off. There is no release.**
 The change makes `bist_fail` settle two cycles before `bist_done` rises and change only while `bist_done` is low, since a SoC that synchronises the two pins separately could read an old `bist_fail` with `bist_done` high; the top bench's `bist_fault` run on the SRAM model with a stuck bit (`make bench-fault`) fails on the earlier register and passes on the present one.
@@ -58,7 +58,7 @@ Closed:
 - our own checks on P9 ECO11, every one passing: flat timing, clock latency, scan chains, SLVT share, floorplan targets, shift and functional IR, four-state reset and scan shift simulations, each seen to fail on a bad input; `make handoff` and the model comparison script.
 
 Open (`signoff/pending` lists what the top at this commit has not passed):
-- the top with the present self-test result register, run P10 (runs/top_route.rst): routed at commit 1709bfd, then ECO passes of its own (`flow/bc7e/bc7e.mk`; P9's second to eleventh passes are kept in `flow/bc7e/eco_p9.mk`, outside the build, and run from commit d4f14a9). Sign-off's timing groups found, after the first pass, setup -15.0 ps at SS, hold -48.0 ps at FF and 235 slew pins; after the second, every hold met, one slew pin (0.326 ns), setup -34.9 ps at SS on `s_axis_tuser` and `s_axis_tready`'s register 54.5 ps past the port registers' mean clock arrival (bar 50 ps). The third pass, made for those, was routing when this was written; the whole sign-off and our own checks on P10 have not run;
+- the top with the present self-test result register, run P10 (runs/top_route.rst): routed at commit 1709bfd, then ECO passes of its own (`flow/bc7e/bc7e.mk`; P9's second to eleventh passes are kept in `flow/bc7e/eco_p9.mk`, outside the build, and run from commit d4f14a9). Sign-off's timing groups found, after the first pass, setup -15.0 ps at SS, hold -48.0 ps at FF and 235 slew pins; after the second, every hold met, one slew pin (0.326 ns), setup -34.9 ps at SS on `s_axis_tuser` and `s_axis_tready`'s register 54.5 ps past the port registers' mean clock arrival (bar 50 ps). The third pass (P10 ECO3, commit 4272f23), made for those, passes sign-off's timing groups (setup +15.4 ps at SS, hold +8.1 ps at FF, no pin over the slew limit, port skew 38.0 ps); the whole sign-off and our own checks on it were running when this was written;
 - shift IR from the scan shift simulation's VCD (`make checks` now runs it that way): not yet measured on a final netlist; on routed P10 before its ECO passes it gave 1.32% VDD and 1.22% VSS (runs/top_route.rst), where P9 ECO11's 1.50% and 1.39% came from an assumed rate; the 142 instances at the top that only the tiles' and the SRAM's outputs drive keep that assumed rate, since the timer carries no activity forward from an output without a Liberty function;
 - release 1.0: no run yet from an empty `build/` through the top in one go; the tile takes about three hours and the top's layout with P10's three ECO passes (1 h 45 min to route, then 75 to 95 minutes a pass) about six more, longer than a session, so the sixth run from an empty folder (started at commit 3698ad9, runs/release.rst), which rebuilt the tile identically and gave `SIGNOFF PASS bc7e_tile` again and repeated the top's layout and first ECO pass, but not the second (its test-mode sessions differ from P9 ECO2's by up to 2.7 ps), cannot reach the top's sign-off in one session, and there is no release commit; the seventh (on a new machine, commit 1709bfd) rebuilt the tile with T6's sign-off figures and `SIGNOFF PASS bc7e_tile`, and had routed the new top P10 when its session ended (runs/release.rst);
 - the hand-off views: `make handoff` built them from T6 and P9 ECO11 in the main build (every model comparison passes, runs/release.rst), but not yet from a release run;
