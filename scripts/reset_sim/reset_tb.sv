@@ -96,12 +96,18 @@ module reset_tb;
   endtask
 
   // Port flops clear on the falling edge of rst_n itself, so the outputs are
-  // checked between that edge and the next clock edge as well.
-  task automatic check_in_reset();
+  // checked between that edge and the next clock edge as well. bist_fail's
+  // register has no asynchronous clear: the interface's Resets section has it
+  // cleared at the second rising edge of clk after rst_n falls
+  // (BIST_FAIL_CLEAR_EDGES), and it is checked from that edge on.
+  localparam int BIST_FAIL_CLEAR_EDGES = 2;
+  task automatic check_in_reset(input int edges);
     expect_low("s_axis_tready", s_axis_tready);
     expect_low("m_axis_tvalid", m_axis_tvalid);
     expect_low("bist_done", bist_done);
-    expect_low("bist_fail", bist_fail);
+    if (edges >= BIST_FAIL_CLEAR_EDGES) begin
+      expect_low("bist_fail", bist_fail);
+    end
   endtask
 
   task automatic check_after_reset();
@@ -147,10 +153,10 @@ module reset_tb;
         fork
           #(CORE_RESET_CYCLES * CLK_PERIOD) rst_n = 1'b1;
           begin
-            #0.2 check_in_reset();
-            repeat (CORE_RESET_CYCLES) begin
+            #0.2 check_in_reset(0);
+            for (int edges = 1; edges <= CORE_RESET_CYCLES; edges++) begin
               @(posedge clk);
-              #0.1 check_in_reset();
+              #0.1 check_in_reset(edges);
             end
           end
         join
