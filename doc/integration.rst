@@ -8,7 +8,7 @@ Texels enter on the west edge, BC7 blocks leave on the east edge, and the test p
 Signals use M1 to M7, and the supply comes in on M8 and M9 from the SoC's bump array.
 
 The ports and every outcome seen at them are specified in the interface document, and the design inside in the specification.
-Both levels are signed off (the tile in run T6, the top in run P9 ECO11), there is no release yet, and the open items are listed at the end.
+Both levels are signed off (the tile in run T6, the top in run P10 ECO3), there is no release yet, and the open items are listed at the end.
 The routed timing figures below are those of run P9 (the top with its present clock structure) after the ECO pass that each names, until a release run replaces them.
 
 Pins
@@ -111,7 +111,7 @@ The registers of the SoC at the texel and block ports must therefore be clocked 
 
 Inside a tile the edge takes another 311.0 ps at SS, 234.7 ps at TT and 190.5 ps at FF from the clock pin to the mean of its registers (timing views of run T6 after its ECO).
 On routed P9 after its first ECO pass sign-off gave the mean arrival at the top's registers as 773, 598 and 498 ps after ``clk`` in ``func`` at SS, TT and FF, and 810, 599 and 479 ps in the test modes; our own clock session put each tile's registers within 70.5 ps of its station's at SS (tile S2 the latest).
-On the signed-off P9 ECO11 sign-off gives that mean as 765.7, 592.9 and 493.9 ps in ``func`` at SS, TT and FF and 830.3, 617.5 and 497.2 ps in the test modes, with port skew 47.1 ps at SS; the tiles' registers average 792.1 to 814.4 ps at SS in our own session (each tile's pin arrival plus its mean inside), within 75.8 ps of their stations' (tile S2 the latest).
+On the signed-off P10 ECO3 sign-off gives that mean as 758.3, 582.7 and 482.3 ps in ``func`` at SS, TT and FF and 840.4, 622.9 and 500.2 ps in the test modes, with port skew 38.0 ps at SS; the tiles' registers average 782.1 to 810.1 ps at SS in our own session (each tile's pin arrival plus its mean inside), within 65.5 ps of their stations' (tile N3 the latest).
 
 In ``shift`` and ``capture`` each group clock mux passes its phase into the same tree, and each group keeps the insertion of ``func``, a quarter period after the group before it.
 ``shift_ph0_out`` then takes phase 0 back from the tree of group 0 through a second clock mux.
@@ -292,32 +292,31 @@ Functional power comes from the testbench's sustained workload of noisy, high-de
      - Limit
      - Run
    * - sign-off ``ir``, top from the bumps, at the workload's load
-     - 327.7 mW, tiles and SRAM included
+     - 327.5 mW, tiles and SRAM included
      - VDD 1.13% (7.9 mV), VSS 1.07%
      - 2.1%
-     - P9 ECO11 sign-off
+     - P10 ECO3 sign-off
    * - sign-off ``ir``, tile from its M6 pins
      - 38.29 mW
      - 0.151% (1.06 mV)
      - 0.3%
      - T6 after its ECO
    * - ``func``, both levels, at 1.25 times
-     - 406.1 mW
+     - 405.8 mW
      - VDD 1.51%, VSS 1.42%
      - 3%
-     - P9 ECO11 with T6
+     - P10 ECO3 with T6
    * - ``shift``, both levels, worst of the four windows, at 1.25 times
-     - 175.5 mW in window 0, from an assumed 0.5 toggles a shift on every net
-     - VDD 1.50%, VSS 1.39%
+     - 111.7 mW in window 0, from the scan shift simulation of the final netlists
+     - VDD 1.32%, VSS 1.22%
      - 3%
-     - P9 ECO11 with T6 (estimate)
+     - P10 ECO3 with T6
 
 In ``shift`` the shift energy of each group is counted within the group's 2.5 ns quarter period, for each group in turn.
 The shift activity now comes from the scan shift simulation of the final netlists, which dumps every cell pin of the top and of one tile over ten shift periods with random data in every chain.
 That simulation has no delays, so it counts no glitches.
-No final netlist of the present design has been analysed that way yet, so the ``shift`` row above is an estimate from the assumed rate.
-On routed P10, the top with the present self-test register before its ECO passes, the check read its own scan shift simulation and gave 1.32% on VDD and 1.22% on VSS in window 0 (110.7 mW at 1.25 times).
-The timer carries no activity forward from an output without a Liberty function, so the 142 instances at the top that only the tiles' and the SRAM's outputs drive take the assumed rate (0.43 mW), and it counts no power on the nets that the tiles drive (1,509 nets, 3.06 pF of wire, about 0.06 mW at that rate).
+The timer carries no activity forward from an output without a Liberty function, so the 251 instances at the top that only the tiles' and the SRAM's outputs drive take an assumed 0.5 toggles a shift (0.45 mW), and it counts no power on the nets that the tiles drive (1,509 nets and 3.06 pF of wire on routed P10, about 0.06 mW at that rate).
+P9 ECO11's figure with every net at the assumed rate was 175.5 mW in window 0, 1.50% on VDD and 1.39% on VSS.
 The VDD maps of both modes for P9 ECO11 with T6 (``runs/ir_func_VDD.png`` and ``runs/ir_shift_VDD.png``, from ``make handoff``) show the drop in 2 um bins.
 
 Hand-off views
@@ -366,21 +365,19 @@ Every check that is not met stands in ``signoff/pending`` with its figure.
      - Figure
      - Run
    * - top setup
-     - met in every mode (+2.8 ps at SS)
-     - P9 ECO11 sign-off
+     - met in every mode (+15.4 ps at SS)
+     - P10 ECO3 sign-off
    * - top hold
-     - met at every corner (+8.6 ps at FF)
-     - P9 ECO11 sign-off
+     - met at every corner (+8.1 ps at FF)
+     - P10 ECO3 sign-off
    * - top slew, DRC, LVS
      - no pin over the limit; DRC and LVS pass
-     - P9 ECO11 sign-off
+     - P10 ECO3 sign-off
    * - flat timing
-     - met in every mode at SS and FF: ``func`` setup +1.2 ps at SS on a texel input against the mean arrival of all registers, tiles included (+10.6 ps in our own session against sign-off's reference, a register near the top's own mean); hold out of the tiles +0.3 ps at FF
-     - P9 ECO11 with T6
+     - met in every mode at SS and FF: ``func`` setup +3.2 ps at SS against the mean arrival of all registers, tiles included; hold +5.3 ps at FF, out of the tiles +7.3 ps
+     - P10 ECO3 with T6
 
-The tile (T6) and the top (P9 ECO11) were signed off, and our own checks pass on them, flat timing and the clock balance between each tile and its station among them (worst tile S2, 75.8 ps at SS).
-P9 ECO11 has the earlier self-test result register, in which ``bist_fail`` and ``bist_done`` changed on the same edge.
-The top with the present register has not yet been laid out or signed off, so the figures above and in the tables of this document are those of P9 ECO11.
+The tile (T6) and the top with the present self-test result register (P10 ECO3) were signed off, and our own checks pass on them, flat timing and the clock balance between each tile and its station among them (worst tile N3, 65.5 ps at SS).
 No release run has yet gone from an empty ``build/`` to the end in one go.
 
 Some figures rest on estimates:
@@ -388,5 +385,5 @@ Some figures rest on estimates:
 - The SRAM (``fakeram7_128x64``) has an abstract timing model at the typical corner only, which sign-off uses at SS and FF with a 10% derate on its arcs. Timing through the SRAM is an estimate at all corners.
 - The SRAM model has no power, and the power and IR figures count it at an assumed 2 mW, read every cycle.
 - The SRAM has no layout in the kit, and the GDS holds an empty cell in its place.
-- The ``shift`` IR figure of P9 ECO11 comes from an assumed activity of 0.5 on every net at each shift. The check now reads the VCD of the scan shift simulation, which has no delays and so counts no glitches, and keeps the assumed rate for the instances that only the tiles' and the SRAM's outputs drive.
-- The clock figures above are those of P9 ECO1; later ECO passes have not changed the tree (port skew 47.1 ps at SS in P9 ECO11's sign-off).
+- The ``shift`` IR figure comes from the scan shift simulation's activity, which has no delays and so counts no glitches; the instances that only the tiles' and the SRAM's outputs drive keep an assumed rate.
+- The clock figures of the table above are those of P9 ECO1; P10 has the same clock structure, and its figures are in the paragraph after the table.

@@ -420,12 +420,14 @@ In the test modes each group's mux passes its shift phase into the same tree, so
 The flow repairs hold with 10 ps in hand everywhere, which covers the shift paths between neighbours on one clock leaf.
 On the port paths the routed hold figure moved by up to 30 ps from the placement estimate that the repair had seen (run P8, texel inputs into the distributor's skid registers), so the flow's constraints give the ports' minimum delays another 20 ps, 30 ps in all.
 Sign-off's constraints carry none of this margin.
-The ECO passes on the routed top repair hold on the routed parasitics of the nets they leave alone and on placement estimates of those they change, with 10 ps in hand in ``func`` and 15 ps in the test modes; a buffer goes by hand in front of each endpoint still within 10 ps (ninth pass on).
+The ECO passes on the routed top repair hold on the routed parasitics of the nets they leave alone and on placement estimates of those they change, with 10 ps in hand in ``func`` and 15 ps in the test modes; a buffer goes by hand in front of each endpoint still within 10 ps.
+The test modes' sessions run after the functional one and leave every net of a functional path near setup at SS untouched (the guard).
 Their route still moves the long texel and test-pin nets that it takes again by 10 to 30 ps: after the eighth pass the net from the phase mux towards ``shift_ph0_out`` came out 4 fF shorter and the pin's edge 20.8 ps earlier at FF, which took that much hold from every input timed on it (run P9 ECO8).
 So the passes are judged on their routed result.
 The same move runs the other way on the texel inputs: on P9 ECO9 the three inputs that flat timing found short of setup at SS kept 28 to 33 ps of hold at FF in capture, their binding mode, behind eight hold buffers each, about twice the margin they were repaired to.
-So the last pass measures each functional input port's hold in capture at FF and in ``func`` on the routed parasitics, and takes hold buffers off each port under 20 ps of setup at SS, one at a time from the port, while 15 ps of hold stays in both modes (run P9 ECO11: one buffer off each of 12 ports).
-The signed-off top (run P9 ECO11) is that pass on the ninth, which was the pass that changed the fewest cells after the best routed result.
+So the last pass measures each functional input port's hold in capture at FF and in ``func`` on the routed parasitics, and takes hold buffers off each port under 20 ps of setup at SS, one at a time from the port, while 15 ps of hold stays in both modes (run P10 ECO3: one buffer off each of 31 ports).
+``s_axis_tvalid`` and ``s_axis_tuser`` enter on the west edge and reach the distributor's ready logic 260 um along the spine; their buffer chains run on the upper layers, and ``s_axis_tready``'s register takes its clock one buffer later than its leaf (port skew 38.0 ps at SS against the 50 ps bar).
+The signed-off top (run P10 ECO3) is the third pass on the top's routed database.
 
 Power and IR budget
 -------------------

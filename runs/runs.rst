@@ -415,8 +415,19 @@ Overflow and DRC count stay empty until a level is routed.
      - 0
      -
      -
+   * - P10 ECO3
+     - ``bc7e``, third pass: hold buffers off 31 short input ports, one skew buffer, the buffer chains after ``s_axis_tvalid`` and ``s_axis_tuser`` on the upper layers, func, guard at 100 ps, guarded test-mode sessions
+     - 4272f23 (sign-off 09a2326)
+     - GDS, whole sign-off: ``SIGNOFF PASS bc7e``
+     - +15.4
+     - 0
+     - +8.1 at FF (texel input, test modes)
+     - 0
+     - 0
+     - 28,869
+     - 4,436.7
 
-Runs T4 to P10 ECO2: eight threads. P10's figures are sign-off's before its ECO passes; P10 ECO1's and ECO2's are sign-off's slack group on the route step's database. T4's, T5's, P7's, P8 ECO's, P8 ECO2's, P8 ECO3's, P9 ECO1's to P9 ECO5's, P9 ECO9's and P9 ECO11's slack and hold figures, and their DRC figures where it ran, are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
+Runs T4 to P10 ECO3: eight threads. P10's figures are sign-off's before its ECO passes; P10 ECO1's and ECO2's are sign-off's slack group on the route step's database. T4's, T5's, P7's, P8 ECO's, P8 ECO2's, P8 ECO3's, P9 ECO1's to P9 ECO5's, P9 ECO9's and P9 ECO11's slack and hold figures, and their DRC figures where it ran, are sign-off's at SS and FF with extracted parasitics (P7's DRC column is the router's count); P4 to P6's are the flow's after the tree.
 Top trials before P4 ran on the tile with its tree but unrouted, and are in top_clock_tree.rst.
 
 Records: refit_lanes.rst (T1 and the lane count), tile_place.rst (T2 and what followed), top_place.rst (P1 to P3), tile_clock_tree.rst (T4's tree and scan order), tile_eco.rst (T4's sign-off, the ECO, T5 and T6), top_clock_tree.rst (the top's tree trials), top_route.rst (P4 to P10 and their ECO passes), release.rst (the release runs), tile_names.rst (the register names behind T6's synthesis).

@@ -2,19 +2,19 @@ name,figure,value
 bc7e,bench_gtexel_per_s,8
 bc7e,bench_window_end_ns,2128
 bc7e,bench_window_start_ns,114
-bc7e,cell_area_um2,4434.99
+bc7e,cell_area_um2,4436.74
 bc7e,core_area_um2,257303
 bc7e,die_area_um2,257377
-bc7e,excepted_endpoints,1386
-bc7e,exceptions,12
-bc7e,hold_slack_ns,0.008635
+bc7e,excepted_endpoints,1392
+bc7e,exceptions,13
+bc7e,hold_slack_ns,0.008081
 bc7e,max_delays_ns,7
 bc7e,period_ns,1
-bc7e,power_mw,327.735
-bc7e,setup_slack_ns,0.002822
-bc7e,synth_cells,15372
+bc7e,power_mw,327.492
+bc7e,setup_slack_ns,0.015354
+bc7e,synth_cells,15387
 bc7e,timed_endpoints,38955
-bc7e,wire_length_um,789459
+bc7e,wire_length_um,785883
 bc7e_tile,bench_tile_latency_cycles,153
 bc7e_tile,cell_area_um2,13909.6
 bc7e_tile,core_area_um2,22684.1
