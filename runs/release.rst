@@ -280,3 +280,14 @@ The session's end stopped it there, so this run too stops short of the top's sig
 The next session found ``build/`` in place.
 P10's first pass was finished by hand from its repaired database with the commands that make gives, its later passes were made new for P10 (``flow/bc7e/bc7e.mk``; top_route.rst) and run by make, and the top's sign-off and our own checks were run by hand on the third pass's result, so the release script itself did not go on.
 
+``make handoff`` on T6 and P10 ECO3 (after the top's sign-off, commit 763e54d) wrote the tile's views and the top's GDS, LEF, netlists and Liberty views for each mode and corner, and stopped at its first comparison of a top view with the routed top:
+
+.. code-block:: text
+
+   func slow: 1192 arcs compared, largest difference 12.534 ps, tolerance 5 ps or 2%
+   FAIL: setup scan_in[34] rise to clk: model 70.575 ps, routed 58.300 ps
+   FAIL: build/handoff/bc7e/lib/bc7e_func_slow.lib differs from the routed top on 13 of 1192 arcs
+
+The 13 arcs are setup of seven ``scan_in`` ports (11, 18, 22, 26, 29, 34, 38) to ``clk``, each 10 to 12.5 ps above the routed figure; the other modes and corners were not compared, and the scan, IR map and manifest steps after the comparisons did not run.
+The cause was not looked into in the session; on P9 ECO11 every comparison passed.
+

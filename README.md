@@ -60,7 +60,7 @@ Closed:
 Open (`signoff/pending` lists what the top at this commit has not passed; it is empty):
 - release 1.0: no run yet from an empty `build/` through the top in one go; the tile takes about three and a half hours and the top's layout with P10's three ECO passes (1 h 45 min to route, then 75 to 95 minutes a pass) about six more, longer than a session, so no release run can reach the top's sign-off in one session and there is no release commit; the seventh run from an empty folder (commit 1709bfd, on a new machine) rebuilt the tile with T6's sign-off figures and `SIGNOFF PASS bc7e_tile` and routed P10, whose ECO passes, sign-off and our own checks then ran in the next session on the same folder, by make and by hand, not through the release script (runs/release.rst);
 - `make top-final` rebuilds P10 ECO3 only if each pass repeats: the first pass's route was run by hand from its repaired database, and the first two passes' results were dated after later changes to the repair scripts (a skew step and port chains on the upper layers, which those passes do not use) rather than run again; no second build of P10 has been compared with this one;
-- the hand-off views: `make handoff` built them from T6 and P9 ECO11 (every model comparison passes, runs/release.rst); a build from T6 and P10 ECO3 was started after its sign-off and had not finished when this was written, so the views of the signed-off top are not yet built or compared;
+- the hand-off views of the signed-off top: `make handoff` on T6 and P10 ECO3 wrote both levels' views and stopped at its first comparison of the top's Liberty view with the routed top (func, SS): 13 of 1,192 arcs differ by more than the tolerance (5 ps or 2%), the setup arcs of seven `scan_in` ports to `clk`, up to 12.5 ps above the routed figure, and the other comparisons did not run (runs/release.rst); the cause is not found, and the views built from P9 ECO11, where every comparison passed, are of the earlier register;
 - a weakness, not a miss: the shift IR check keeps an assumed 0.5 toggles a shift for the 251 instances at the top that only the tiles' and the SRAM's outputs drive (0.45 mW), since this version of the timer carries no activity forward from an output without a Liberty function, and it counts no power on the nets that the tiles drive (1,509 nets on routed P10, about 0.06 mW at that rate); the simulation has no delays, so glitches are not counted;
 - a weakness, not a miss: hold margins are thin at the top (+8.1 ps at FF in sign-off, +5.3 ps flat), and each ECO route moves the long texel and test-pin nets by 10 to 30 ps (runs/top_route.rst), so a rebuild of the same passes can come out on either side.
 
