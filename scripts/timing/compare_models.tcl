@@ -89,10 +89,13 @@ foreach clock [all_clocks] {
 }
 
 # Comparison
-# A data input launches at the edge of each port clock in turn, and its worst
-# path to that clock's registers gives the margin that the model states: the
-# data's arrival less the capture clock's latency, the reverse for hold, plus
-# the register's own setup or hold time.
+# A data input launches at the edge of each port clock in turn. The margin
+# that the model states is the largest over the endpoints that the port
+# reaches of the data's arrival less the capture clock's latency, the reverse
+# for hold, plus the register's own setup or hold time. Each endpoint's worst
+# path is read, since the endpoint with the least slack need not have the
+# largest margin: the slack of a set_max_delay or set_min_delay path with
+# -ignore_clock_latency leaves out the capture clock's latency.
 set compared 0
 set failed {}
 set worst 0.0
@@ -121,14 +124,19 @@ foreach port [get_ports -quiet [all_inputs]] {
       foreach edge {rise fall} {
         set routed ""
         foreach end [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay \
-          -group_path_count 1 -endpoint_path_count 1] {
+          -group_path_count 1000000 -endpoint_path_count 1] {
           if {![$end is_check] && ![$end is_path_delay]} continue
           set margin [expr {[$end data_arrival_time] - [$end target_clk_delay]}]
           if {$type eq "hold"} {
             set margin [expr {-$margin}]
           }
-          set margin [expr {$margin + [$end margin]}]
-          set routed [format %.3f [sta::time_sta_ui $margin]]
+          set margin [sta::time_sta_ui [expr {$margin + [$end margin]}]]
+          if {$routed eq "" || $margin > $routed} {
+            set routed $margin
+          }
+        }
+        if {$routed ne ""} {
+          set routed [format %.3f $routed]
         }
         set stated ""
         if {[dict exists $arcs $name $type $edge] && [dict get $arcs $name $type related] eq $clock_port} {
