@@ -192,8 +192,9 @@ At power-up both are held low with ``clk`` and ``test_clk`` running, ``rst_n`` f
 In ``func`` they may be released in either order, because ``test_rst_n`` clears only the divider.
 
 When ``rst_n`` falls, ``s_axis_tready``, ``m_axis_tvalid`` and ``bist_done`` fall at once, and ``bist_fail`` is cleared at the second rising edge of ``clk`` after that.
+``rst_n`` is the reset of both stream ports (their ARESETn), so the texel source and the block sink are reset with it. A transfer in the cycle in which ``rst_n`` falls has no defined outcome.
 After ``rst_n`` rises, the top leaves reset first and the tiles follow through the reset pipeline.
-Each tile then returns its result credits, and ``s_axis_tready`` rises about 30 cycles after the release.
+Each tile then returns its result credits, and ``s_axis_tready`` rises so that the first beat is taken at the 21st rising edge of ``clk`` after the release, or the 22nd when the release meets a ``clk`` edge.
 A beat offered earlier waits.
 
 The SRAM powers up with unknown contents and keeps them through every reset.

@@ -252,10 +252,11 @@ Resets
      - clears the quadrature divider at the first rising edge of ``test_clk`` after it falls; in ``scan_mode`` = 0 nothing else changes, so it can be pulsed in mid-traffic without effect. After release, ``shift_ph0_out`` first rises on the third or fourth ``test_clk`` rising edge
 
 ``s_axis_tready``, ``m_axis_tvalid`` and ``bist_done`` fall as soon as ``rst_n`` falls, without waiting for a clock edge, and stay low until the reset has been released.
+``rst_n`` is the reset of both stream ports (their ARESETn), so the texel source and the block sink are reset with it. A transfer in the cycle in which ``rst_n`` falls has no defined outcome.
 ``bist_fail`` is cleared at the second rising edge of ``clk`` after ``rst_n`` falls.
 ``clk`` must run for the reset's minimum length, so that the synchronous reset reaches every register.
 After ``rst_n`` rises, the top leaves reset first and the tiles later through the reset pipeline.
-Each tile then returns its credits, and ``s_axis_tready`` rises only when every tile has done so, about 30 cycles after the release.
+Each tile then returns its credits, and ``s_axis_tready`` rises only when every tile has done so: the first beat is taken at the 21st rising edge of ``clk`` after the release, or the 22nd when the release meets a ``clk`` edge.
 A beat offered in the first cycle after the release therefore waits, and is never accepted by logic still in reset.
 The minimum length of ``rst_n`` covers its two-stage synchroniser, the reset pipeline to the tiles and the tiles' own registered reset input.
 

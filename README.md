@@ -27,6 +27,7 @@ Each figure below names the run that gave it; runs/runs.rst gives each run's com
 | Tile equivalence and gate-level benches | pass | equivalence with synthesis and the RTL, all 20 gate-level runs pass | T6 sign-off |
 | Tile power and IR | IR share at most 0.3% | 38.3 mW (workload, TT), 0.15% (1.06 mV) | T6 sign-off |
 | Tile clock | port registers within 5% or 30 ps of the mean, slew at most 60 ps | latency 346.9 ps at SS, skew 87.0 ps, port registers within 33.4 ps, slew 46.6 ps | T6 sign-off |
+| Tile cells | about 26,000 estimated; 1 to 3 refit lanes | 85,608 logic cells from synthesis at one lane, 3.3 times the estimate; 12% more error on noise than two lanes | T6 |
 | Top setup at SS | WNS at least 0 | +15.4 ps in func (a texel input), +786.9 ps in the test modes (P10 ECO2: -34.9 ps on `s_axis_tuser`; P10 ECO1: -15.0 ps on `s_axis_tvalid`) | P10 ECO3 sign-off |
 | Top hold, every corner | at least 0 | +8.1 ps at FF on a texel input in the test modes; func +8.1 ps at FF, outputs +38.9 ps (P10 ECO1: -48.0 ps at FF in the test modes) | P10 ECO3 sign-off |
 | Top slew | at most 0.32 ns | no pin over at any corner, worst 0.3146 ns at SS (P10 ECO2: one pin, 0.326 ns; P10 ECO1: 235 pins, before the channel repeaters) | P10 ECO3 sign-off |
@@ -34,7 +35,7 @@ Each figure below names the run that gave it; runs/runs.rst gives each run's com
 | Top routing, LVS, grid, IR, power | no overflow; clean | 0 overflow, 0 router violations; lvs, grid and ir pass (1.13% VDD, 1.07% VSS); 327.5 mW with the tiles' and SRAM's views | P10 ECO3 sign-off |
 | Top DRC | no class of error beyond a stock block's | pass, 0 violations beyond the stock markers | P10 ECO3 sign-off |
 | Top's own cells | planned 14,000 | 14,375 logic cells (15,387 from synthesis in all); 28,869 after the ECO passes, 4,436.7 um2, recorded in runs/signoff.csv | P10 ECO3 sign-off, SLVT share check |
-| Die | 704.912 x 365.12 um at most | 704.9 x 365.1 um, channels 9.97 to 10.03 um | P10 ECO3, floorplan targets |
+| Die | about 2:1, channels at most 12 um; the frozen outline, 704.912 x 365.12 um at most | 704.9 x 365.1 um (1.93:1), channels 9.97 to 10.03 um | P10 ECO3, floorplan targets |
 | Shift and functional IR at 1.25 times | at most 3% per rail | shift 1.32% VDD, 1.22% VSS in the worst window (111.7 mW), from the scan shift simulation's activity on the final netlists, the 251 instances at the top that only the tiles' and SRAM's outputs drive at an assumed 0.5 toggles a shift (P9 ECO11, all nets assumed: 1.50% and 1.39%); functional 1.51% VDD, 1.42% VSS (405.8 mW) | P10 ECO3 with T6, own IR checks |
 | SLVT share | at most 25% of cells | tile 12.3%, top 0.0%, partition 11.85% | P10 ECO3 with T6, vt_share |
 | Scan chains | at most 300 flops, within one level | 450 chains at the top and 54 in the tile, 0 errors | P10 ECO3 with T6, scan-chain description |
@@ -61,6 +62,7 @@ Open (`signoff/pending` lists what the top at this commit has not passed; it is 
 - release 1.0: no run yet from an empty `build/` through the top in one go; the tile takes about three and a half hours and the top's layout with P10's three ECO passes (1 h 45 min to route, then 75 to 95 minutes a pass) about six more, longer than a session, so no release run can reach the top's sign-off in one session and there is no release commit; the seventh run from an empty folder (commit 1709bfd, on a new machine) rebuilt the tile with T6's sign-off figures and `SIGNOFF PASS bc7e_tile` and routed P10, whose ECO passes, sign-off and our own checks then ran in the next session on the same folder, by make and by hand, not through the release script (runs/release.rst);
 - `make top-final` rebuilds P10 ECO3 only if each pass repeats: the first pass's route was run by hand from its repaired database, and the first two passes' results were dated after later changes to the repair scripts (a skew step and port chains on the upper layers, which those passes do not use) rather than run again; no second build of P10 has been compared with this one;
 - the hand-off views of the signed-off top: `make handoff` on T6 and P10 ECO3 wrote both levels' views and stopped at its first comparison of the top's Liberty view with the routed top (func, SS): 13 of 1,192 arcs differ by more than the tolerance (5 ps or 2%), the setup arcs of seven `scan_in` ports to `clk`, up to 12.5 ps above the routed figure, and the other comparisons did not run (runs/release.rst); the cause is not found, and the views built from P9 ECO11, where every comparison passed, are of the earlier register;
+- the tile's size: 85,608 logic cells from synthesis at one refit lane (T6), 3.3 times the requirements' estimate of about 26,000; not tried, each a change of the encoding rules: a projection-based index search in place of the exhaustive palette search, one power iteration in place of two, and sharing the block's total moments between the classifier and the lane (runs/refit_lanes.rst);
 - a weakness, not a miss: the shift IR check keeps an assumed 0.5 toggles a shift for the 251 instances at the top that only the tiles' and the SRAM's outputs drive (0.45 mW), since this version of the timer carries no activity forward from an output without a Liberty function, and it counts no power on the nets that the tiles drive (1,509 nets on routed P10, about 0.06 mW at that rate); the simulation has no delays, so glitches are not counted;
 - a weakness, not a miss: hold margins are thin at the top (+8.1 ps at FF in sign-off, +5.3 ps flat), and each ECO route moves the long texel and test-pin nets by 10 to 30 ps (runs/top_route.rst), so a rebuild of the same passes can come out on either side.
 
