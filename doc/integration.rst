@@ -318,7 +318,7 @@ The shift activity now comes from the scan shift simulation of the final netlist
 That simulation has no delays, so it counts no glitches.
 The timer carries no activity forward from an output without a Liberty function, so the 251 instances at the top that only the tiles' and the SRAM's outputs drive take an assumed 0.5 toggles a shift (0.45 mW), and it counts no power on the nets that the tiles drive (1,509 nets and 3.06 pF of wire on routed P10, about 0.06 mW at that rate).
 P9 ECO11's figure with every net at the assumed rate was 175.5 mW in window 0, 1.50% on VDD and 1.39% on VSS.
-The VDD maps of both modes for P9 ECO11 with T6 (``runs/ir_func_VDD.png`` and ``runs/ir_shift_VDD.png``, from ``make handoff``) show the drop in 2 um bins.
+The VDD maps of both modes for P10 ECO3 with T6 (``runs/ir_func_VDD.png`` and ``runs/ir_shift_VDD.png``, from ``make handoff``) show the drop in 2 um bins.
 
 Hand-off views
 --------------
@@ -337,7 +337,7 @@ The views of the tile come along because the GDS, netlist and parasitics of the 
    * - LEF
      - Outline, pins, supply pins and obstructions. The top's LEF blocks M1 to M7 over the whole die, the keep-out included, and shows only the M8 and M9 straps above, so a sensor placed in the keep-out is the SoC's own cell in an area that the abstract marks as blocked.
    * - Liberty
-     - A timing model per mode (``func``, ``shift``, ``capture``) and corner (SS, TT, FF), one corner per session, from the routed netlist and SPEF with the clock trees propagated. The modes set different constants and clocks, and the SoC times each mode with the models of that mode. In the test modes the top's registers run on the phases that the divider makes from ``test_clk`` inside the block, and the timing model writer keeps only arcs of clocks defined on ports, so the top's ``shift`` and ``capture`` models hold only ``test_rst_n``, the ``shift_ph0_out`` clock-to-output arc and the divider's clock tree path. The scan, texel and block pins are timed in the test modes by the 4.0 ns budgets against ``shift_ph0_out`` in the test-mode SDC. The clock tree paths of ``clk`` in the top's models give the earliest and latest register, tile registers included.
+     - A timing model per mode (``func``, ``shift``, ``capture``) and corner (SS, TT, FF), one corner per session, from the routed netlist and SPEF with the clock trees propagated. The modes set different constants and clocks, and the SoC times each mode with the models of that mode. In the test modes the top's registers run on the phases that the divider makes from ``test_clk`` inside the block, and the timing model writer keeps only arcs of clocks defined on ports, so the top's ``shift`` and ``capture`` models hold only ``test_rst_n``, the ``shift_ph0_out`` clock-to-output arc and the divider's clock tree path. The scan, texel and block pins are timed in the test modes by the 4.0 ns budgets against ``shift_ph0_out`` in the test-mode SDC. The clock tree paths of ``clk`` in the top's models give the earliest and latest register, tile registers included. In ``func`` the 6 ns bound on the scan inputs appears as setup arcs to ``clk``, each the largest over the port's registers of the data's arrival less their clock latency plus their setup time (up to 436 ps at SS).
    * - Verilog
      - The netlist with supply pins, for LVS and power, and without them, for simulation and timing.
    * - SPEF
@@ -353,6 +353,7 @@ The views of the tile come along because the GDS, netlist and parasitics of the 
 
 For timing across both levels, the netlist and SPEF of the top are read with the netlist and SPEF of the tile in each of the eight instances, as our flat timing check does.
 The views are those of the run last built in ``build/``.
+``make handoff`` compares the input setup and hold arcs and the clock tree paths of each of the top's Liberty views with the routed top's own timing in the same mode and corner, arc by arc, within 5 ps or 2%; the clock-to-output arcs are not compared: for P10 ECO3 with T6 all nine views pass, with a largest difference of 0.001 ps (1,192 arcs in ``func``, 5 in each test mode).
 
 Open items and estimates
 ------------------------
@@ -374,6 +375,9 @@ Every check that is not met stands in ``signoff/pending`` with its figure.
    * - top slew, DRC, LVS
      - no pin over the limit; DRC and LVS pass
      - P10 ECO3 sign-off
+   * - hand-off views of the top
+     - all nine Liberty views within 0.001 ps of the routed top
+     - P10 ECO3 with T6
    * - flat timing
      - met in every mode at SS and FF: ``func`` setup +3.2 ps at SS against the mean arrival of all registers, tiles included; hold +5.3 ps at FF, out of the tiles +7.3 ps
      - P10 ECO3 with T6

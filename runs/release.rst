@@ -86,7 +86,7 @@ Our own checks on P8 after its ECO with T6 after its ECO:
    shift    fast      722.6   1446.3   2019.6    -26.7     -9.3     -5.2     0/107         2
    FAIL top func slow: u_tile_s2 mean arrival +89.0 ps from station 2 (pin 734.1 + tile 346.9), limit 80
 
-That run's IR maps of both modes were committed as runs/ir_func_VDD.png and runs/ir_shift_VDD.png (2 um bins, colour scale 0 to 21.0 mV); they now hold P9 ECO11's maps (below).
+That run's IR maps of both modes were committed as runs/ir_func_VDD.png and runs/ir_shift_VDD.png (2 um bins, colour scale 0 to 21.0 mV); they now hold P10 ECO3's maps (below).
 
 Since that run, the netlist simulations (reset and scan shift) run after the top's sign-off with functional IR, not beside it, since the kernel stopped the simulator's compiler there for memory.
 
@@ -175,7 +175,7 @@ Hand-off views from P9 ECO9 (main build, not a release)
 
 Each of the nine model comparisons passed (the six test-mode ones with 5 arcs each).
 These views are not release 1.0's: they come from the main build, which was built stage by stage over several sessions, not from one run in an empty folder.
-The IR maps runs/ir_func_VDD.png and runs/ir_shift_VDD.png are this build's.
+The IR maps runs/ir_func_VDD.png and runs/ir_shift_VDD.png were then this build's.
 
 
 Hand-off views from P9 ECO11 (main build, not a release)
@@ -198,7 +198,7 @@ Hand-off views from P9 ECO11 (main build, not a release)
    manifest of bc7e: 32 files from .../bc7e/final.odb at d4f14a902331 with uncommitted changes
 
 All nine model comparisons passed, with the same largest differences as P9 ECO9's views to the last digit shown.
-The IR maps runs/ir_func_VDD.png and runs/ir_shift_VDD.png are now this build's.
+The IR maps runs/ir_func_VDD.png and runs/ir_shift_VDD.png were then this build's.
 These views are not release 1.0's either.
 
 
@@ -291,3 +291,51 @@ P10's first pass was finished by hand from its repaired database with the comman
 The 13 arcs are setup of seven ``scan_in`` ports (11, 18, 22, 26, 29, 34, 38) to ``clk``, each 10 to 12.5 ps above the routed figure; the other modes and corners were not compared, and the scan, IR map and manifest steps after the comparisons did not run.
 The cause was not looked into in the session; on P9 ECO11 every comparison passed.
 
+The comparison's cause
+~~~~~~~~~~~~~~~~~~~~~~
+
+Our own OpenSTA session, set up as the comparison sets up the routed top (``func``, SS, input delay 0 on the port against ``clk``), listed each endpoint that ``scan_in[34]`` rise reaches:
+
+.. code-block:: text
+
+   end u_station_3/u_scan_north/entry_q[0][34]$_DFF_P_/D arr=746.797 tgt=702.948 margin=14.452 slack=5238.752
+   end u_station_3/u_scan_south/entry_q[0][34]$_DFF_P_/D arr=746.794 tgt=690.412 margin=14.193 slack=5239.013
+
+Both are paths of the 6 ns bound (``set_max_delay -ignore_clock_latency``), whose slack leaves out the capture clock's latency.
+The model writer takes, for each input, the largest over its endpoints of the data's arrival less the capture clock's latency plus the setup time: 746.794 - 690.412 + 14.193 = 70.575 ps at the south register, the model's figure.
+The comparison read only the endpoint with the least slack, the north register, whose clock is 12.5 ps later: 746.797 - 702.948 + 14.452 = 58.300 ps.
+For a register-to-register check the two orders agree, since there the slack holds the capture latency; the same session listed each of the seven ports whose arcs differed, and each reaches the north and south entry registers of station 3 within 0.5 ps of each other, the north register clocked 11.1 to 12.6 ps later on P10 ECO3.
+So the model was right and the comparison's choice of path was wrong.
+The comparison now reads each endpoint's worst path (``-group_path_count 1000000 -endpoint_path_count 1``) and takes the largest margin, for hold too (commit de5226a).
+
+Seen failing on a bad input: the SS ``func`` view with ``scan_in[34]`` rise setup lowered by 6 ps and ``scan_in[33]`` fall setup raised by 6.8 ps failed on exactly those two arcs:
+
+.. code-block:: text
+
+   func slow: 1192 arcs compared, largest difference 6.776 ps, tolerance 5 ps or 2%
+   FAIL: setup scan_in[34] rise to clk: model 64.575 ps, routed 70.575 ps
+   FAIL: setup scan_in[33] fall to clk: model 317.000 ps, routed 310.224 ps
+   FAIL: build/dbg/cmp_bad/bad.lib differs from the routed top on 2 of 1192 arcs
+
+Hand-off views from P10 ECO3
+----------------------------
+
+``make handoff`` at commit b00dd04 built the views of T6 and P10 ECO3 from the main build's final databases, with the IR maps from our own checks on the same pair, in 31 minutes at two threads a session, and ran to its end:
+
+.. code-block:: text
+
+   bc7e_tile: 581 pins, layers M1 M2 M3 M4 M5 M6, exact on none
+   PASS
+   keep-out 303.74 167.56 333.74 197.56
+   bc7e: 923 pins, layers M1 M2 M3 M4 M5 M6 M7 M8 M9, exact on M8 M9
+   PASS
+   func slow: 1192 arcs compared, largest difference 0.001 ps, tolerance 5 ps or 2%
+   func typical: 1192 arcs compared, largest difference 0.001 ps, tolerance 5 ps or 2%
+   func fast: 1192 arcs compared, largest difference 0.001 ps, tolerance 5 ps or 2%
+   shift slow, typical, fast; capture slow, typical, fast: 5 arcs compared each, largest difference 0.000 ps
+   manifest of bc7e_tile: 24 files from .../bc7e_tile/eco/results/6_final.odb at b00dd043c86a
+   manifest of bc7e: 32 files from .../bc7e/final.odb at b00dd043c86a
+
+All nine model comparisons passed; the scan-chain descriptions (450 chains at the top, 0 errors) and the IR maps of both modes (shift VDD 1.316% in window 0, functional from the same checks) were written.
+The IR maps runs/ir_func_VDD.png and runs/ir_shift_VDD.png are now this build's.
+These views are not release 1.0's: they come from the main build, whose P10 passes were run by make and by hand over two sessions.

@@ -7,7 +7,7 @@ The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV).
 
 ![Top routed (run P10 ECO3, from the flow's final report): 704.9 x 365.1 um, the tile placed eight times in two rows, the SRAM and the keep-out on the spine](runs/bc7e_routed_small.png)
 
-**Status: both levels are signed off: the tile (`SIGNOFF PASS bc7e_tile`, run T6) and the top with the present self-test result register (`SIGNOFF PASS bc7e`, run P10 ECO3, commit 09a2326), and every check of our own passes on them. There is no release.**
+**Status: both levels are signed off: the tile (`SIGNOFF PASS bc7e_tile`, run T6) and the top with the present self-test result register (`SIGNOFF PASS bc7e`, run P10 ECO3, commit 09a2326), and every check of our own passes on them, the hand-off views' model comparisons among them. There is no release.**
 The self-test result register changed after the earlier top (P9 ECO11) was signed off: `bist_fail` now settles two cycles before `bist_done` rises and changes only while `bist_done` is low, since a SoC that synchronises the two pins separately could read an old `bist_fail` with `bist_done` high; the top bench's `bist_fault` run on the SRAM model with a stuck bit (`make bench-fault`) fails on the earlier register and passes on the present one (review row D10).
 The tile (run T6) gives `SIGNOFF PASS bc7e_tile` (27 checks), and its flow and ECO rebuilt the same netlist, parasitics and views from an empty `build/` four times (commits bdae433, 5aa2068, 3698ad9 and 1709bfd).
 The top (run P10) was laid out anew from synthesis with the present RTL, on P9's clock structure and flow, and then took three ECO passes on its routed database (runs/top_route.rst): P9's first pass; a second that takes up at once what P9's later passes had settled (repeaters in the channels beside the south tiles, the nets across a row of tiles on the upper layers, the guarded test-mode sessions) with a later clock for `s_axis_tready`'s register; and a third that takes the hold buffers that the routed input ports no longer need off them, keeps one buffer ahead of that register's clock within the port skew bar, and routes the buffer chains after `s_axis_tvalid` and `s_axis_tuser` on the upper layers.
@@ -56,12 +56,12 @@ Closed:
 - the top's slew: rows with their rails in the channels beside the south tiles and a repeater on each net across them whose slew was near the limit, no pin over at any corner on P10 ECO3;
 - the top P10 ECO3, with the present self-test result register: `SIGNOFF PASS bc7e` (30 checks: DRC, LVS, routing, grid, IR, power, slack, electrical, clocks, equivalence, gate-level runs, mutants and the rest) at commit 09a2326, and `runs/signoff.csv` renewed from that run;
 - our own checks on P10 ECO3 with T6, every one passing: flat timing, clock latency, scan chains, SLVT share, floorplan targets, shift IR from the scan shift simulation's activity and functional IR, four-state reset and scan shift simulations, each seen to fail on a bad input;
+- the hand-off views of T6 and P10 ECO3: `make handoff` at commit b00dd04 ran to its end, writing every view, scan-chain description, IR map and manifest, and each of the top's nine Liberty views matches the routed top within 0.001 ps on its input setup and hold arcs and clock tree paths (1,192 arcs in func, 5 in each test mode; tolerance 5 ps or 2%; clock-to-output arcs are not compared) (runs/release.rst);
 - the earlier top P9 ECO11 (commit d4f14a9, the earlier register) was signed off the same way; its passes are kept in `flow/bc7e/eco_p9.mk`.
 
 Open (`signoff/pending` lists what the top at this commit has not passed; it is empty):
 - release 1.0: no run yet from an empty `build/` through the top in one go; the tile takes about three and a half hours and the top's layout with P10's three ECO passes (1 h 45 min to route, then 75 to 95 minutes a pass) about six more, longer than a session, so no release run can reach the top's sign-off in one session and there is no release commit; the seventh run from an empty folder (commit 1709bfd, on a new machine) rebuilt the tile with T6's sign-off figures and `SIGNOFF PASS bc7e_tile` and routed P10, whose ECO passes, sign-off and our own checks then ran in the next session on the same folder, by make and by hand, not through the release script (runs/release.rst);
 - `make top-final` rebuilds P10 ECO3 only if each pass repeats: the first pass's route was run by hand from its repaired database, and the first two passes' results were dated after later changes to the repair scripts (a skew step and port chains on the upper layers, which those passes do not use) rather than run again; no second build of P10 has been compared with this one;
-- the hand-off views of the signed-off top: `make handoff` on T6 and P10 ECO3 wrote both levels' views and stopped at its first comparison of the top's Liberty view with the routed top (func, SS): 13 of 1,192 arcs differ by more than the tolerance (5 ps or 2%), the setup arcs of seven `scan_in` ports to `clk`, up to 12.5 ps above the routed figure, and the other comparisons did not run (runs/release.rst); the cause is not found, and the views built from P9 ECO11, where every comparison passed, are of the earlier register;
 - the tile's size: 85,608 logic cells from synthesis at one refit lane (T6), 3.3 times the requirements' estimate of about 26,000; not tried, each a change of the encoding rules: a projection-based index search in place of the exhaustive palette search, one power iteration in place of two, and sharing the block's total moments between the classifier and the lane (runs/refit_lanes.rst);
 - a weakness, not a miss: the shift IR check keeps an assumed 0.5 toggles a shift for the 251 instances at the top that only the tiles' and the SRAM's outputs drive (0.45 mW), since this version of the timer carries no activity forward from an output without a Liberty function, and it counts no power on the nets that the tiles drive (1,509 nets on routed P10, about 0.06 mW at that rate); the simulation has no delays, so glitches are not counted;
 - a weakness, not a miss: hold margins are thin at the top (+8.1 ps at FF in sign-off, +5.3 ps flat), and each ECO route moves the long texel and test-pin nets by 10 to 30 ps (runs/top_route.rst), so a rebuild of the same passes can come out on either side.
